@@ -1,0 +1,635 @@
+SMC interface specification
+===========================
+
+The SMC receives the O-RAN control plane of one 100 MHz carrier at 30 kHz subcarrier spacing and drives a
+per-symbol activity mask for 32 transmit ports. C-plane messages and in-band configuration messages arrive on an
+AXI4-Stream in the MAC clock domain. The masks leave on a registered output in the core clock domain, paced by symbol
+strobes from the timing unit. Configuration readback leaves on a second AXI4-Stream.
+
+This document is the reference for verification. Every cycle count below is in core clock cycles unless a MAC
+cycle is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 12 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 800 MHz.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core domain reset, active low.
+   * - ``mac_clk``
+     - in
+     - 1
+     -
+     - MAC clock, 390.625 MHz, asynchronous to ``core_clk``.
+   * - ``mac_rst_n``
+     - in
+     - 1
+     - async
+     - MAC domain reset, active low.
+   * - ``ing_tdata``
+     - in
+     - 64
+     - mac_clk
+     - Ingress stream data. Byte k of a beat is ``ing_tdata[8k+7:8k]``.
+   * - ``ing_tkeep``
+     - in
+     - 8
+     - mac_clk
+     - Byte enables. ``8'hFF`` on every beat but the last, which may also carry ``8'h0F``.
+   * - ``ing_tlast``
+     - in
+     - 1
+     - mac_clk
+     - Last beat of a message.
+   * - ``ing_tvalid``
+     - in
+     - 1
+     - mac_clk
+     - Beat valid.
+   * - ``ing_tready``
+     - out
+     - 1
+     - mac_clk
+     - Beat accepted when high together with ``ing_tvalid``. Driven from a flop.
+   * - ``tim_strobe``
+     - in
+     - 1
+     - core_clk
+     - One-cycle pulse at the start of each air symbol. Pulses are at least 256 cycles apart.
+   * - ``tim_frame``
+     - in
+     - 8
+     - core_clk
+     - Frame number (0 to 255) of the symbol that starts, valid with the strobe.
+   * - ``tim_subframe``
+     - in
+     - 4
+     - core_clk
+     - Subframe number (0 to 9).
+   * - ``tim_slot``
+     - in
+     - 6
+     - core_clk
+     - Slot number within the subframe (0 or 1).
+   * - ``tim_symbol``
+     - in
+     - 4
+     - core_clk
+     - Symbol number within the slot (0 to 13).
+   * - ``mask_valid``
+     - out
+     - 1
+     - core_clk
+     - One-cycle pulse when a new mask is presented.
+   * - ``mask_ports``
+     - out
+     - 32
+     - core_clk
+     - Port activity mask. Bit p high keeps the PA of transmit port p on during the symbol named.
+   * - ``mask_symbol``
+     - out
+     - 4
+     - core_clk
+     - Air symbol to which ``mask_ports`` applies.
+   * - ``mask_slot``
+     - out
+     - 6
+     - core_clk
+     - Slot number within the subframe of that air symbol.
+   * - ``sts_tdata``
+     - out
+     - 64
+     - core_clk
+     - Readback response.
+   * - ``sts_tvalid``
+     - out
+     - 1
+     - core_clk
+     - Response valid.
+   * - ``sts_tlast``
+     - out
+     - 1
+     - core_clk
+     - Always high with ``sts_tvalid``: each response is one beat.
+   * - ``sts_tready``
+     - in
+     - 1
+     - core_clk
+     - Downstream ready. It loads only a skid buffer.
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in``
+     - in
+     - 16
+     - test
+     - Scan chain inputs. Chain 0 holds the MAC domain flops.
+   * - ``scan_out``
+     - out
+     - 16
+     - test
+     - Scan chain outputs, low in functional operation.
+
+All outputs change only after a rising edge of their clock. ``mask_ports`` resets to all ones, ``mask_valid``,
+``sts_tvalid`` and ``ing_tready`` reset to 0, and ``mask_symbol``, ``mask_slot``, ``sts_tdata`` and ``sts_tlast``
+reset to 0.
+
+Numbering
+---------
+
+Frames, subframes, slots and symbols follow numerology 1: 14 symbols per slot, 2 slots per subframe, 10 subframes per
+frame and 256 frames. The slot index of a message or strobe is
+
+    slot index = (frame x 10 + subframe) x 2 + slot, modulo 5120.
+
+Slot indices are compared modulo 5120. For two indices a and b, the distance d = (b - a) mod 5120. b is after a when
+d is between 1 and 2559, and b is a itself or before it otherwise.
+
+Slot index n is held in slot set n mod 2. A strobe is the successor of the previous strobe when its symbol number is
+the previous one plus 1, or when the previous symbol was 13 and it starts symbol 0 of the next slot index. A strobe
+with a slot number above 1, a subframe above 9 or a symbol above 13 is never a successor.
+
+Ingress stream
+--------------
+
+Each message is one packet on the stream, ended by ``ing_tlast``. Bytes are in network order, so byte 0 of a message
+is ``ing_tdata[7:0]`` of its first beat and multi-byte fields are big-endian. A message is a whole number of 4-byte
+words. Every beat but the last has ``ing_tkeep = 8'hFF``. The last carries ``8'hFF`` or ``8'h0F``. Any other value
+makes the message malformed.
+
+eCPRI common header
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Rule
+   * - 0
+     - revision (bits 7:4), reserved (3:1), concatenation C (0)
+     - Revision must be 1 and C must be 0, else the message is malformed.
+   * - 1
+     - message type
+     - 2 is real-time control (C-plane). 192 is the SMC configuration message. Any other type is dropped and
+       counted in ``MSG_OTHER``.
+   * - 2 to 3
+     - payload size
+     - Bytes after byte 3. It must equal the message length less 4, else the message is malformed.
+
+C-plane messages
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Use
+   * - 4 to 5
+     - ecpriRtcid (eAxC ID)
+     - Looked up in the eAxC table. An ID that matches no valid entry drops the message, counted in
+       ``MSG_UNKNOWN_EAXC``.
+   * - 6
+     - sequence ID
+     - Checked per eAxC. See `Sequence check`_.
+   * - 7
+     - E bit and subsequence ID
+     - Not used.
+   * - 8
+     - dataDirection (bit 7), payloadVersion (6:4), filterIndex (3:0)
+     - dataDirection 0 (uplink) drops the message, counted in ``MSG_OTHER``. The rest is not used.
+   * - 9
+     - frameId
+     - Slot of every section in the message.
+   * - 10 to 11
+     - subframeId (bits 15:12), slotId (11:6), startSymbolId (5:0)
+     - startSymbolId above 13, subframeId above 9 or slotId above 1 make the message malformed.
+   * - 12
+     - numberOfSections
+     - Must equal the number of sections that follow, else malformed. 0 is malformed.
+   * - 13
+     - sectionType
+     - 1 or 3. Any other type drops the message, counted in ``MSG_OTHER``.
+
+For section type 1, bytes 14 and 15 (udCompHdr, reserved) are not used and sections start at byte 16. For section
+type 3, bytes 14 to 15 (timeOffset), 16 (frameStructure), 17 to 18 (cpLength) and 19 (udCompHdr) are not used and
+sections start at byte 20.
+
+Each section carries these fields. The byte offsets are from the start of the section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Use
+   * - 0 to 2
+     - sectionId (bits 23:12), rb (11), symInc (10), startPrbc (9:0)
+     - sectionId and symInc are not used. startPrbc above 272 makes the message malformed.
+   * - 3
+     - numPrbc
+     - PRB count. 0 means every PRB from startPrbc to 272.
+   * - 4 to 5
+     - reMask (bits 15:4), numSymbol (3:0)
+     - reMask is not used. numSymbol 0, or startSymbolId + numSymbol above 14, makes the message malformed.
+   * - 6 to 7
+     - ef (bit 15), beamId (14:0)
+     - ef set means that section extensions follow. beamId is not used.
+   * - 8 to 11
+     - frequencyOffset (bits 31:8), reserved (7:0)
+     - Type 3 only, not used.
+
+A type 1 section is 8 bytes and a type 3 section 12 bytes, each followed by its extensions. Every extension starts
+with a byte of ef (bit 7) and extType (6:0) and a byte of extLen, the extension's length in 4-byte words including
+these two bytes. ef set means that another extension follows. extLen 0 makes the message malformed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - extType
+     - Layout after the first two bytes
+     - Use
+   * - 6
+     - byte 2 to 5: repetition (bit 31), rbgSize (30:28), rbgMask (27:0). Byte 6 to 7: priority (15:14),
+       symbolMask (13:0). extLen must be 2.
+     - RBG mask. rbgSize codes 1 to 5 give groups of 1, 2, 4, 8 and 16 PRBs. Codes 0, 6 and 7 are malformed.
+   * - 12
+     - byte 2 to 3: priority (15:14), symbolMask (13:0). Then pairs of offStartPrb (8 bits) and numPrb (8 bits),
+       padded with zero bytes to the end of the extension. extLen must be 2 or 3, giving one to four pairs. A pair
+       with numPrb 0 is padding.
+     - Further frequency ranges.
+   * - other
+     - any
+     - Skipped by extLen, with no effect.
+
+A section with both extension 6 and extension 12, or with either twice, is malformed.
+
+PRB rule
+~~~~~~~~
+
+A section sets PRB p (0 to 272) in the rows of its symbols when p lies in one of its ranges and passes its filters.
+
+* The first range is startPrbc to startPrbc + numPrbc - 1, or to 272 when numPrbc is 0. PRBs above 272 are ignored.
+* With rb = 1, only PRBs at an even distance from startPrbc are set, in every range.
+* With extension 6, PRB p is set only if bit floor((p - startPrbc) / G) of rbgMask is set, where G is the RBG size
+  and bit 0 is the least significant. Groups beyond bit 27 are never set.
+* With extension 12, each non-padding pair k (k = 1 to 4, in order) adds a range of numPrb(k) PRBs that starts at
+  last(k - 1) + 1 + offStartPrb(k), where last(k - 1) is the last PRB of the range before it, taken before clipping
+  (272 for a first range with numPrbc 0). Ranges are clipped at 272.
+
+The section's symbols are startSymbolId to startSymbolId + numSymbol - 1 of its slot. With extension 6 or 12,
+symbol s is written only if bit s of symbolMask is set. A symbol whose row would be all zeros is still written, and
+counts as a row update.
+
+Each message counts at most once in ``MSG_OTHER``, ``MSG_UNKNOWN_EAXC`` or ``MSG_MALFORMED``, in the first
+class that applies in this order: a wrong revision or C bit (malformed), a message type other than 2 and 192
+(other), an unknown eAxC (unknown), uplink or another section type (other), and then any other fault (malformed).
+A fault found after the message has been counted adds nothing.
+
+A section's fields are complete once its last byte, including its extensions, is read. Its arrival is the core cycle
+in which the FIFO word holding that last byte is read. A fault found later in the same message, such as a payload
+size or section count mismatch, does not withdraw sections that arrived before it. The message then counts once in
+``MSG_MALFORMED`` and its remaining sections are dropped.
+
+Sequence check
+~~~~~~~~~~~~~~
+
+Each eAxC table entry keeps the sequence ID of its last C-plane message. A C-plane message with a known eAxC and a
+sequence ID that is not the previous one plus 1 (modulo 256) counts one in that entry's ``SEQ_GAPS`` counter. The
+first message of an entry after a core reset, or after the entry is written, sets the reference and counts nothing.
+When two valid entries hold the same ID, the lower entry is used.
+The check is made on the header, before the message is judged malformed, uplink or of another section type.
+
+Configuration message
+~~~~~~~~~~~~~~~~~~~~~
+
+Message type 192 carries one register access in 16 bytes (payload size 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 4 to 5
+     - register address
+   * - 6
+     - opcode: 1 write, 2 read
+   * - 7
+     - tag, returned in the read response
+   * - 8 to 15
+     - write data, big-endian. Bytes 12 to 15 are the 32-bit register value and bytes 8 to 11 are ignored.
+
+Any other length or opcode is malformed. A write to an address that is not writable has no effect. Messages are
+executed in stream order, so a write takes effect before the next message is parsed, and a read returns the state
+after every earlier message in the stream.
+
+Readback stream
+~~~~~~~~~~~~~~~
+
+Each read produces one beat on the status stream, with ``sts_tlast`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``sts_tdata``
+     - Field
+   * - 63:56
+     - tag of the request
+   * - 55:48
+     - status: 0 for a register, 1 for an address that maps to none (data 0)
+   * - 47:32
+     - register address
+   * - 31:0
+     - register value
+
+Responses leave in request order through a four-entry response FIFO. A read that finds it full is dropped and
+counted in ``READ_DROPPED``, so readback never stalls the ingress stream. ``sts_tvalid`` stays high until
+``sts_tready`` accepts the beat.
+
+Registers
+---------
+
+Registers are 32 bits wide. Counters are 32-bit, wrap at 2^32 and are cleared only by a core reset. A read samples
+a counter before any increment of the same cycle, so an event that coincides with a read is seen by the next read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 8 56
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x534D4301.
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - Bit 0 ENABLE. Bits 2:1 LEAD, the mask lead L less one (L from 1 to 4). Reset 0.
+   * - 0x0002
+     - ``STATUS``
+     - RO
+     - Bit 0 RUNNING, bit 1 CLEARING, bit 2 LIVE (the last mask used grid data).
+   * - 0x0010 + e
+     - ``EAXC_ID[e]``
+     - RW
+     - e from 0 to 7. Bits 15:0 the eAxC ID, bit 16 VALID. Reset 0.
+   * - 0x0020 + e
+     - ``PORT_MAP[e]``
+     - RW
+     - e from 0 to 7. Bit p maps eAxC e to transmit port p. Reset 0.
+   * - 0x0040
+     - ``SECTIONS_ACCEPTED``
+     - RO
+     - Sections accepted into a slot set.
+   * - 0x0041
+     - ``SECTIONS_LATE``
+     - RO
+     - Sections that arrived after their slot's hand-off.
+   * - 0x0042
+     - ``SECTIONS_EARLY``
+     - RO
+     - Sections for a slot beyond the two open slots.
+   * - 0x0043
+     - ``SECTIONS_STOPPED``
+     - RO
+     - Sections that arrived while the block was not running or was clearing.
+   * - 0x0044
+     - ``MSG_OTHER``
+     - RO
+     - Messages of another eCPRI type, uplink C-plane messages and other section types.
+   * - 0x0045
+     - ``MSG_UNKNOWN_EAXC``
+     - RO
+     - C-plane messages whose eAxC ID is in no valid entry.
+   * - 0x0046
+     - ``MSG_MALFORMED``
+     - RO
+     - Malformed messages, including those ended by a MAC reset.
+   * - 0x0047
+     - ``CONFLICT_PRBS``
+     - RO
+     - PRBs that a row update found already set.
+   * - 0x0048
+     - ``ROW_UPDATES``
+     - RO
+     - Row updates merged into the grid.
+   * - 0x0049
+     - ``STROBE_JUMPS``
+     - RO
+     - Strobes that were not the successor of the previous one while running.
+   * - 0x004A
+     - ``READ_DROPPED``
+     - RO
+     - Reads dropped at a full response FIFO.
+   * - 0x004B
+     - ``CFG_REFUSED``
+     - RO
+     - Writes to ``CTRL.LEAD`` or ``PORT_MAP`` refused while ENABLE was 1.
+   * - 0x004C
+     - ``MERGE_CYCLES``
+     - RO
+     - For the slot last handed off, the cycles from its first to its last row write, both counted. 0 for a
+       slot with no rows.
+   * - 0x004D
+     - ``LATENCY_MAX``
+     - RO
+     - Largest count, since reset, of core clock edges from the edge at which the FIFO presents a section's last
+       word to the edge that writes its first row. At most 9 without contention.
+   * - 0x004E
+     - reserved
+     - RO
+     - Reads 0.
+   * - 0x0050 + e
+     - ``SEQ_GAPS[e]``
+     - RO
+     - Sequence gaps of eAxC entry e.
+
+Every other address reads 0 with status 1.
+
+``CTRL.LEAD`` and ``PORT_MAP`` can be changed only while ENABLE is 0. A write that would change either of them while
+ENABLE is 1 leaves both unchanged (ENABLE itself is still written) and counts in ``CFG_REFUSED``. A write of the
+whole ``CTRL`` register that clears ENABLE and changes LEAD in one access is refused for LEAD, since ENABLE was 1
+when it arrived. ``EAXC_ID`` can be written at any time and applies from the next message.
+
+Slots, hand-off and the window
+------------------------------
+
+The grid holds two slot sets of 8 eAxCs by 14 symbols by 320 PRBs. A section of slot n is merged into set n mod 2.
+
+Hand-off
+~~~~~~~~
+
+While running, slot n + 1 is handed off at the strobe of symbol 12 - L of slot n, which is L + 2 symbols before its
+symbol 0. From that strobe on, sections of slot n + 1 are late. The builder then makes one pass over set (n + 1)
+mod 2. It starts once no accepted row of slot n + 1 remains in the pipeline, reads the rows in symbol-major order
+(symbol 0, eAxC 0 to 7, then symbol 1), one row every other cycle, and writes zero back to each row it reads. The
+symbol being read is the compile point. When the last clear write has landed, the set opens for slot n + 3.
+
+Window
+~~~~~~
+
+Let h be the slot index last handed off. When a section of slot n arrives, with d = (n - h) mod 5120:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - Counter
+   * - not running, or clearing after a restart
+     - dropped
+     - ``SECTIONS_STOPPED``
+   * - d = 0, or d from 2560 to 5119
+     - dropped, late
+     - ``SECTIONS_LATE``
+   * - d = 1
+     - accepted
+     - ``SECTIONS_ACCEPTED``
+   * - d = 2 and set n mod 2 has opened for slot n
+     - accepted
+     - ``SECTIONS_ACCEPTED``
+   * - d = 2 before that set has opened, or d from 3 to 2559
+     - dropped, early
+     - ``SECTIONS_EARLY``
+
+A section that arrives in the cycle after the one in which ``tim_strobe`` is high, or later, is judged against the
+new h. An
+accepted section is merged in full, whatever happens to its slot afterwards. The pass of a slot starts within 9
+cycles of the last accepted section's last row leaving the expander.
+
+The bench cannot see the arrival cycle. A section whose last beat is accepted on the ingress port at least 40 core
+cycles before the hand-off strobe, with no backlog in the ingress FIFO, is accepted. One whose last beat is
+accepted on the port after the hand-off strobe is late.
+
+Merge
+~~~~~
+
+Each row update ORs the section's PRB bits into the row {set, eAxC, symbol}. PRBs already set in the row count in
+``CONFLICT_PRBS``. Row updates are issued at up to one per cycle, in section order and, within a section, in symbol
+order. Two updates of the same row in consecutive cycles, or two cycles apart, see each other, so the grid holds the
+OR of every accepted section. The order of updates to different rows is free.
+
+Masks
+-----
+
+Activity
+~~~~~~~~
+
+At hand-off the builder reduces each row of the slot to one activity bit, set when any PRB of the row is set. It
+keeps the activity of the two slots most recently handed off, one 8 by 14 table for each slot set.
+
+Release
+~~~~~~~
+
+Every strobe releases one mask. When ``tim_strobe`` is high in cycle c, ``mask_valid`` is high in cycle c + 2 and
+``mask_ports``, ``mask_symbol`` and ``mask_slot`` hold their new value from cycle c + 2 until the next release. The
+mask is for air symbol j = s + L of the strobe's slot, where s is the strobe's symbol, counted on into the next slot
+when s + L is above 13, so it leads the start of air symbol j by L symbols less two cycles. ``mask_symbol`` is j mod
+14 and ``mask_slot`` is the slot number (0 or 1) of the slot that holds j.
+
+Mask value
+~~~~~~~~~~
+
+Port p of the mask for air symbol j of slot m is 1 when any eAxC e with bit p of ``PORT_MAP[e]`` set is active in
+symbol j - 1, j or j + 1, counted across slot boundaries into slots m - 1 and m + 1. This is the one-symbol ramp
+guard.
+
+The mask is all ones when any of these holds:
+
+* the block is not running, or the strobe was not the successor of the previous strobe;
+* symbol j - 1, j or j + 1 lies in a slot that is not live.
+
+A slot is live when its set was opened by the end of a hand-off pass, not by the clear of a restart, and no
+restart has happened since. The two slots that follow a restart are therefore not live,
+since sections for them may have been sent before the restart, and their symbols get all ones. The first live slot
+is the third slot handed off after a restart.
+
+Running, restart and strobe jumps
+---------------------------------
+
+The block runs while ENABLE is 1 and the strobes follow each other. It stops on any of these:
+
+* a core reset;
+* ENABLE written to 0;
+* a strobe that is not the successor of the previous strobe, which also counts in ``STROBE_JUMPS``.
+
+A restart follows at the first strobe seen while ENABLE is 1 and the block is stopped, including the strobe of a
+jump itself. At a restart, slot tracking starts from the strobe's slot index and symbol, the two activity tables
+are marked not live, and both slot sets are cleared by 112 writes each (CLEARING is 1 meanwhile). The last slot
+handed off is taken as the slot whose hand-off strobe is the latest at or before the restart strobe. Masks are all
+ones until the first live slot's symbols.
+
+Late change provisions
+----------------------
+
+The builder reads a row only every other cycle during its pass, so the other cycles of each set's read port are free
+for the late-row merge of the next revision. The issue control receives the compile point. The row interface from
+the expander to the issue control is valid and ready. The counter address 0x004E is reserved.
+
+Resets
+------
+
+Both resets are active low. Each can be asserted alone at any time, with the other clock running. Each clock must
+run for at least 8 of its cycles while its reset is low.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every core domain register returns to its reset value, counters and configuration included, and the block stops.
+The ingress FIFO is flushed: the core side raises a flush request to the MAC side, which drops ``ing_tready`` at a
+MAC clock edge, clears its write pointer and acknowledges. Neither side uses the other's pointer until the handshake
+has completed. ``ing_tready`` rises again only after the flush. Every message in the FIFO is lost uncounted, since
+the counters were reset too.
+
+If the MAC side was in the middle of a message when the flush was requested, it keeps accepting beats of that
+message after the flush and discards them up to and including its ``ing_tlast``, so the remainder is never parsed as
+a new message.
+
+After the core reset ends, both slot sets are cleared before any slot is accepted, as at a restart, and the
+configuration must be written again.
+
+MAC reset alone
+~~~~~~~~~~~~~~~
+
+The MAC reset is synchronized to ``mac_clk`` before it acts, so ``ing_tready`` falls at a MAC clock edge, two to
+three MAC cycles after ``mac_rst_n`` falls, and the MAC side logic is reset one cycle later. Beats accepted before
+``ing_tready`` falls belong to the message in progress. If a message was in progress, the MAC side ends it with one
+added FIFO word that carries an abort flag. The parser drops the message without decoding that word and counts it
+in ``MSG_MALFORMED``. Sections of that message that arrived before the abort stay accepted. Complete messages in
+the FIFO are kept and parsed normally. One FIFO entry is reserved for the abort word. ``ing_tready`` rises again
+within 4 MAC cycles after ``mac_rst_n`` rises, and a beat offered in the first cycle in which it is high is accepted
+as the first beat of a new message.
+
+Both resets
+~~~~~~~~~~~
+
+With both resets asserted, both sides reset, the FIFO is flushed and the abort word is not written.
+
+Ingress FIFO and flow control
+-----------------------------
+
+The FIFO holds 128 words of 64 bits, one of them reserved for the abort word. ``ing_tready`` is high while the FIFO
+has room, outside reset and outside a flush. The core side reads at most one word per cycle and keeps up with the
+MAC rate on sustained C-plane traffic. The time from the last beat of a message on the port to its arrival is at
+most 10 core cycles with an empty FIFO.

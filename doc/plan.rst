@@ -1,0 +1,245 @@
+SMC design plan
+===============
+
+The shutdown mask compiler (SMC) turns the O-RAN control plane of one 100 MHz carrier into per-symbol activity
+masks for 32 transmit ports. A radio unit with four carriers has four SMCs, whose masks are ORed at the top. C-plane
+sections are parsed, expanded into 320-bit PRB rows and merged by read-modify-write OR into a grid of 8 eAxCs by 14
+symbols for each slot. Shortly before a slot's air time the builder reduces each row to one activity bit, and each
+mask then maps eAxCs to ports with a one-symbol PA ramp guard. What is seen at the ports and registers is specified
+in the SMC interface specification. This document gives the structure, the sizes and the budgets behind it.
+
+The block is implemented flat in ASAP7 as one level, ``smc``, with eleven ``fakeregfile_128x64`` two-port SRAMs.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Ingress writer
+     - ``smc_ing_write``
+     - mac_clk
+     - Stream slave, synchronized MAC reset, abort word, discard after a flush, write pointer in Gray code
+   * - Ingress FIFO
+     - ``smc_fifo``
+     - both
+     - One SRAM of 128 words, end and abort flags in flops, pointer synchronizers, flush handshake
+   * - Parser
+     - ``smc_parse``
+     - core_clk
+     - eCPRI and C-plane parsing, eAxC lookup, sequence check, configuration accesses
+   * - Expander
+     - ``smc_expand``
+     - core_clk
+     - Section to 320-bit PRB mask, one row per symbol, window judgment at take-up
+   * - Merge issue
+     - ``smc_issue``
+     - core_clk
+     - Slot set and row address, hit compare, read-port arbitration, compile point
+   * - Merge lane
+     - ``smc_lane`` (one per 64 PRBs)
+     - core_clk
+     - Two grid SRAMs, forwarding, OR, write-back, conflict count, row reduction
+   * - Mask builder
+     - ``smc_build``
+     - core_clk
+     - Strobe tracking, restart and clear, hand-off pass, activity tables, masks
+   * - Registers
+     - ``smc_regs``
+     - core_clk
+     - Configuration, counters, readback on the status stream
+   * - Wrappers
+     - ``smc_ram``, ``smc_clock_gate``, ``smc_sync``, ``smc_reset_sync``
+     -
+     - SRAM with access clock gates, clock gate, synchronizer, reset synchronizer
+
+LANES sets the number of 64-PRB lanes. Five lanes cover 320 PRBs, of which 273 are used by a 100 MHz carrier at
+30 kHz. Four lanes (256 PRBs) serve a 90 MHz carrier (245 PRBs). The block is built with LANES = 5.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Count
+     - Use
+   * - ``u_fifo.u_ram``
+     - 1
+     - Ingress words, written on mac_clk and read on core_clk
+   * - ``g_lane[k].u_lane.g_grid[s].u_ram``
+     - 2 x LANES
+     - Slot set s of PRBs 64k to 64k + 63
+
+A grid row address is {eAxC, symbol}, so 112 of the 128 rows are used. The SRAM Liberty is typical only, so timing
+takes a 10% derate on it, and figures that rest on it are estimates. Each clock edge costs 1.345 pJ in the SRAM's
+Liberty, so ``smc_ram`` gates its read clock by the read enable and its write clock by the write enable. Those
+gates take the lane's enable into their own, which keeps one gate between any SRAM clock pin and the root.
+
+Pipeline and the merge loop
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - The FIFO read data presents the section's last word
+   * - 1
+     - The parser registers the word
+   * - 2
+     - The parser registers the section descriptor
+   * - 3, 4
+     - The expander builds the PRB mask in two stages
+   * - 5
+     - The first row and its address are registered, and the read address is presented to the grid
+   * - 6
+     - The lane merges the row
+   * - 7
+     - The SRAM writes it
+
+Seven edges leave two of the nine that the window allows, for a section that waits one row behind the one before
+it. A lane merges with
+
+    merged = (hit1 ? merge_q : hit2 ? wb_q : read_data) | new_row
+
+where ``merge_q`` holds the update of the previous cycle and ``wb_q`` the update of two cycles back, whose write
+lands on the same edge as the current read. The hit signals compare the full row address {set, eAxC, symbol}. They
+are computed one cycle early from registered addresses and registered in every lane, so the select fans out over
+64 bits and not 320. Conflicts are ``popcount(old & new_row)`` of the forwarded value, counted after the loop.
+
+The loop path runs from the SRAM clock pin (218 ps clock to output, 240 ps with the derate) through a two-level
+select and an OR into ``merge_q``. Its registers and both SRAM clock pins of a lane hang on that lane's one gated
+branch, so their skew is small against the 1,250 ps period.
+
+Throughput
+----------
+
+The merge takes one row update per cycle. A slot of eight 14-symbol sections, one per eAxC, therefore merges in 112
+cycles (the ``MERGE_CYCLES`` register). A single-section type 1 message is three words, 7.68 ns at the MAC rate, or
+6.1 core cycles, and gives up to 14 rows. Sections therefore queue in the expander and in the FIFO during a burst.
+The parser reads at least one word every two cycles, 400 M words/s against the MAC's 390.6 M.
+
+FIFO depth and backlog
+~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds 128 words, one reserved for the abort word. A burst of eight single-section messages (24 words)
+arrives in 49 cycles and merges in 112. After 49 cycles about three sections are merged and the expander holds two,
+so about three messages (9 words) wait in the FIFO. The FIFO only fills when the DU sends over 40 sections without a
+pause, which a slot of 8 eAxCs does not need.
+
+Window and hand-off pass
+------------------------
+
+Slot n + 1 is handed off at the strobe of symbol 12 - L of slot n. The pass starts when the pipeline holds no
+accepted row of the slot. The expander holds at most three sections, so the wait is at most 3 x 14 + 9 = 51 cycles
+after the strobe. The pass reads one row every other cycle, which leaves every other read cycle of the set free for
+the late-row merge of the next revision. It reads 112 rows in 224 cycles and its last clear write lands 3 cycles
+after its last read, so it ends at most 278 cycles after the strobe.
+
+The next mask that needs the slot is released at the following strobe, at least 256 cycles later, and needs only
+its symbol 0 (for the ramp guard of air symbol 13 of slot n), which is compiled 16 cycles into the pass. Later
+symbols are needed one strobe apart while the pass compiles one every 16 cycles, so the pass never falls behind the
+masks. Both activity tables are kept, so the guard at a slot boundary reads the previous slot's symbol 13 after the
+next slot's pass has begun.
+
+Masks are computed at release, from the strobe in the cycle after it is registered, and leave two cycles after the
+strobe. The lead is L symbols less 2.5 ns.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty setup/hold
+     - Mode
+   * - core_clk
+     - ``core_clk``
+     - 1.25 ns
+     - 40/10 ps
+     - func
+   * - mac_clk
+     - ``mac_clk``
+     - 2.56 ns
+     - 75/10 ps
+     - func
+   * - scan shift
+     - ``core_clk``, ``mac_clk``
+     - 10 ns
+     - 75/10 ps
+     - shift
+
+The clocks are asynchronous. The crossings are the FIFO pointers in Gray code through two-flop synchronizers, the
+end and abort flags (read through the pointer-qualified read), the flush request and acknowledge, and the MAC reset
+request. Each is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``. The
+read pointer can step every core cycle, and launch skew of up to 80 ps lies outside the bound, so 1.0 ns and not
+one period keeps two steps from mixing at the MAC side.
+
+The core tree starts at one root buffer at the centre of the band between the SRAM rows, fed from the south pin,
+with the unit clock gates (parser, expander, each lane, builder, registers) beside the root. A clock pin has at most
+one clock gate between it and the root. The longest root-to-sink distance is about 140 um, which leaves room for one
+gate level within 350 ps of insertion delay. SRAM clock pins are hung on their lane's branch after the tree is built,
+at an offset that covers their 50 ps hold.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through a reset synchronizer. ``mac_rst_n`` passes through
+a plain two-flop synchronizer, so its assertion reaches the MAC side at a clock edge and ``ing_tready`` never falls
+inside the source's setup window. Every other flop has a synchronous reset, so every flop can be a scan flop, and
+every clock gate opens while its domain is in reset so that the reset reaches idle units.
+
+Floorplan
+---------
+
+The die is derived from the first synthesized netlist at 54% utilization, cells and SRAMs over the core, with an
+aspect ratio of 1.6 to 1. The estimate is 48,000 cells of about 0.13 um2 (6,240 um2) and eleven SRAMs of 8.36 by
+33.6 um (3,090 um2), so 17,300 um2 of core, about 166 by 104 um. Scan, the tree and repair then add 15 to 25% of
+cell area, and the halos and the free area for the late change come out of what remains.
+
+Data flows west to east. The FIFO SRAM stands at the west edge at mid-height with its pins facing east, the MAC
+side writer and the core side reader just east of it, and then the parser and expander. The lanes take the middle of
+the die as five columns. Each lane has its set-0 SRAM flush with the north edge, turned R180, and its set-1 SRAM
+flush with the south edge, mirrored MY, so both face east into the lane's logic column with their clock and address
+pins toward the band between the SRAM rows. With SRAMs 33.6 um tall and 2 um halos, the band is about 33 um high
+and carries the 320-bit row bus east. The builder, registers and status port lie along the east edge. The issue
+control keeps 25% free area for the late change.
+
+Ports follow the data: ``ing_`` and the MAC clock and reset on the west edge, ``tim_`` on the south, ``mask_`` and
+``sts_`` on the east, and ``scan_`` on the north. ``core_clk`` and ``core_rst_n`` enter on the south edge in the gap
+between the middle lane's SRAM and its neighbour, closest to the die centre.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 straps run over the core and over each SRAM to join its M4 supply pins, and an
+M8 and M9 mesh carries power alone, with straps over both SRAM rows. Signals route on M1 to M7. Sign-off feeds the
+grid at the chip's bump sites, on a 50 um pitch for each rail, staggered between VDD and VSS, each as the M9 straps
+under a 16 um pad. Static IR drop is held to 2% per rail with 1.2 mW for each SRAM added to its Liberty power, which
+makes the SRAMs most of the load.
+
+Scan
+----
+
+Full scan with at most 600 flops a chain, sized at no more than 560 so that the late change can add flops. The MAC
+domain flops form chain 0 and the core flops chains 1 to 15, sixteen chains in all. ASAP7 scan flops have only QN,
+so a chain inverts. Flops are swapped after the floorplan and stitched by location after global placement. The clock
+gates' test enable is ``scan_en``. The scan ports stand in the RTL with their outputs tied low.
+
+Late change
+-----------
+
+The next revision lets a late section merge rows at least two symbols past the compile point. The builder then wins
+the read port of the passed set and issue stalls a cycle, and earlier rows are dropped and counted. This revision
+provides the compile point at the issue control, the valid and ready row interface, the free read cycles of the
+pass, the free area around the issue control, spare room in every chain and a reserved counter address.
