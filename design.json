@@ -18,16 +18,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "mac_clk", "period_ns": 2.56, "target_ns": 2.56}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "mac_clk",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "mac_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mac_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "smc_tb",
-    "files": ["tb/smc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/smc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -41,13 +65,27 @@
       "+test=config",
       "+test=lead",
       "+test=random"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/smc_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/smc/config.mk", "sdc": ["sdc/smc_func.sdc"]},
-  "goal": {"figure": "bench_merge_cycles", "claimed": 112},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/smc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_merge_cycles",
+    "claimed": 112
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -145,7 +145,7 @@ Ports
      - out
      - 16
      - test
-     - Scan chain outputs, low in functional operation.
+     - Scan chain outputs. Their value outside scan shift is not specified.
 
 All outputs change only after a rising edge of their clock. ``mask_ports`` resets to all ones, ``mask_valid``,
 ``sts_tvalid`` and ``ing_tready`` reset to 0, and ``mask_symbol``, ``mask_slot``, ``sts_tdata`` and ``sts_tlast``
@@ -274,7 +274,7 @@ these two bytes. ef set means that another extension follows. extLen 0 makes the
    * - 12
      - byte 2 to 3: priority (15:14), symbolMask (13:0). Then pairs of offStartPrb (8 bits) and numPrb (8 bits),
        padded with zero bytes to the end of the extension. extLen must be 2 or 3, giving one to four pairs. A pair
-       with numPrb 0 is padding.
+       with numPrb 0 is padding, and it ends the list: later pairs are ignored.
      - Further frequency ranges.
    * - other
      - any
@@ -360,14 +360,15 @@ Each read produces one beat on the status stream, with ``sts_tlast`` high.
    * - 31:0
      - register value
 
-Responses leave in request order through a four-entry response FIFO. A read that finds it full is dropped and
-counted in ``READ_DROPPED``, so readback never stalls the ingress stream. ``sts_tvalid`` stays high until
+Responses leave in request order. Four responses can wait while ``sts_tready`` is low, the oldest of them
+presented on the port. A read that finds all four places taken is dropped and counted in ``READ_DROPPED``, so
+readback never stalls the ingress stream. ``sts_tvalid`` stays high until
 ``sts_tready`` accepts the beat.
 
 Registers
 ---------
 
-Registers are 32 bits wide. Counters are 32-bit, wrap at 2^32 and are cleared only by a core reset. A read samples
+Registers are 32 bits wide. Bits that a register does not define read 0 and ignore writes. Counters are 32-bit, wrap at 2^32 and are cleared only by a core reset. A read samples
 a counter before any increment of the same cycle, so an event that coincides with a read is seen by the next read.
 
 .. list-table::
@@ -599,8 +600,10 @@ Core reset alone
 Every core domain register returns to its reset value, counters and configuration included, and the block stops.
 The ingress FIFO is flushed: the core side raises a flush request to the MAC side, which drops ``ing_tready`` at a
 MAC clock edge, clears its write pointer and acknowledges. Neither side uses the other's pointer until the handshake
-has completed. ``ing_tready`` rises again only after the flush. Every message in the FIFO is lost uncounted, since
-the counters were reset too.
+has completed. ``ing_tready`` falls within 5 MAC cycles after ``core_rst_n`` falls, stays low while
+``core_rst_n`` is low, and rises again only after the flush has completed, within 40 core cycles after
+``core_rst_n`` rises. Every message in the FIFO is lost uncounted, since the counters were reset too. A strobe
+while ``core_rst_n`` is low, or within 8 core cycles after it rises, may be ignored and release no mask.
 
 If the MAC side was in the middle of a message when the flush was requested, it keeps accepting beats of that
 message after the flush and discards them up to and including its ``ing_tlast``, so the remainder is never parsed as

@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+import os
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import smc_model as model  # noqa: E402
+
+
+def prbs(bits):
+    return [prb for prb in range(model.PRB_LAST + 1) if (bits >> prb) & 1]
+
+
+def stimulus_file(folder, name, records):
+    lines = []
+    for record in sorted(records, key=lambda record: record[1]):
+        if record[0] == 'M':
+            beats = model.to_beats(record[2], record[3] if len(record) > 3 else None)
+            lines.append('M %d %d' % (record[1], len(beats)))
+            lines += ['B %016X %02X %d' % beat for beat in beats]
+        else:
+            lines.append(' '.join(str(field) for field in record))
+    path = os.path.join(folder, name + '.stim')
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    return path
+
+
+def configure(cycle, lead, maps):
+    records = []
+    for entry in range(8):
+        records.append(('M', cycle, model.config_message(0x0010 + entry, 1, entry, (1 << 16) | (0x100 + entry))))
+        records.append(('M', cycle, model.config_message(0x0020 + entry, 1, 0x10 + entry, maps[entry])))
+    records.append(('M', cycle, model.config_message(0x0001, 1, 0x20, 1 | ((lead - 1) << 1))))
+    return records
+
+
+def strobes(first_cycle, slot, symbol, count):
+    records = []
+    for number in range(count):
+        frame, subframe, slot_number = model.slot_fields(slot)
+        records.append(('S', first_cycle + 256 * number, frame, subframe, slot_number, symbol))
+        symbol += 1
+        if symbol == 14:
+            symbol = 0
+            slot += 1
+    return records
+
+
+def cplane(slot, eaxc, sequence, start_symbol, sections, **options):
+    frame, subframe, slot_number = model.slot_fields(slot)
+    return model.cplane_message(eaxc, sequence, frame, subframe, slot_number, start_symbol, sections, **options)
+
+
+def masks(lines):
+    return [line.split() for line in lines if line.startswith('K ')]
+
+
+def responses(lines):
+    return [line.split() for line in lines if line.startswith('D ')]
+
+
+def test_encoding():
+    message = model.config_message(0x0010, model.WRITE, 0x01, 0x00011000)
+    assert len(message) == 16
+    assert model.to_beats(message) == [(0x010110000C00C010, 0xFF, 0), (0x0010010000000000, 0xFF, 1)]
+    cplane = model.cplane_message(0x1234, 7, 1, 2, 1, 3, [model.section(0, 12, 2, section_id=0x104)])
+    assert cplane[:4] == bytes([0x10, 0x02, 0x00, 20])
+    assert cplane[16:20] == bytes([0x10, 0x40, 0x00, 0x0C])
+    assert cplane[10:12] == bytes([0x20 | 0x00, 0x40 | 3])
+    assert model.to_beats(cplane + bytes(4))[-1][1] == 0x0F
+
+
+def test_prb_rule():
+    assert prbs(model.prb_bits(8, 64, rbg_size=4, rbg_mask=0xA5)) == \
+        list(range(8, 12)) + list(range(16, 20)) + list(range(28, 32)) + list(range(36, 40))
+    assert prbs(model.prb_bits(100, 10, pairs=[(5, 10), (0, 3), (20, 0)])) == \
+        list(range(100, 110)) + list(range(115, 128))
+    assert prbs(model.prb_bits(1, 9, rb=1, pairs=[(2, 6)])) == [1, 3, 5, 7, 9, 13, 15, 17]
+    assert prbs(model.prb_bits(250, 0, pairs=[(0, 5)])) == list(range(250, 273))
+    assert prbs(model.prb_bits(0, 0, rbg_size=1, rbg_mask=0x0FFFFFFF)) == list(range(0, 28))
+    assert prbs(model.prb_bits(272, 5)) == [272]
+    assert prbs(model.prb_bits(100, 0, rbg_size=16, rbg_mask=(1 << 27) | (1 << 5) | 1)) == \
+        list(range(100, 116)) + list(range(180, 196))
+
+
+def test_structure():
+    good = model.section(0, 8, 1)
+    message = model.cplane_message(0x100, 0, 0, 0, 0, 2, [good, model.section(273, 8, 1)])
+    structure = model.message_structure(model.to_beats(message), False)
+    assert [item['faulty'] for item in structure.sections] == [False, True]
+    assert min(fault[0] for fault in structure.faults) == 3
+    rows = structure.sections[0]['rows']
+    assert [symbol for symbol, _bits in rows] == [2]
+    extended = model.section(10, 4, 3, extensions=[model.extension12(0b1010, [(1, 2)])])
+    structure = model.message_structure(model.to_beats(model.cplane_message(0x100, 0, 0, 0, 0, 1, [extended])), False)
+    assert [symbol for symbol, _bits in structure.sections[0]['rows']] == [1, 3]
+    assert prbs(structure.sections[0]['rows'][0][1]) == [10, 11, 12, 13, 15, 16]
+    cut = model.message_structure(model.to_beats(message)[:2], True)
+    assert cut.faults and cut.eaxc == 0x100 and not cut.sections
+
+
+def test_masks_and_counters(folder):
+    maps = [1 << entry for entry in range(8)]
+    first = model.slot_index(10, 0, 0)
+    records = configure(40, 1, maps)
+    timing = strobes(320, first, 8, 14 * 5)
+    records += timing
+
+    # entry 0 in symbol 13 of slot first + 3, entry 1 in symbol 0 of first + 4
+    records.append(('M', 2200, cplane(first + 3, 0x100, 0, 13, [model.section(0, 20, 1)])))
+    records.append(('M', 2300, cplane(first + 3, 0x100, 1, 13, [model.section(10, 20, 1)])))
+    records.append(('M', 5300, cplane(first + 4, 0x101, 0, 0, [model.section(0, 0, 1)])))
+    handoff = 320 + 256 * (14 * 2 + 3)
+    records.append(('M', handoff, cplane(first + 3, 0x102, 0, 0, [model.section(0, 10, 14)])))
+    records.append(('M', handoff + 100, cplane(first + 4, 0x7FFF, 0, 0, [model.section(0, 10, 1)])))
+    records.append(('M', handoff + 140, model.ecpri_message(0, bytes(12), revision=2)))
+    records.append(('M', handoff + 180, cplane(first + 4, 0x103, 0, 0, [model.section(0, 10, 1)], direction=0)))
+    end = 320 + 256 * 14 * 5 + 300
+    for number, address in enumerate((0x0040, 0x0041, 0x0044, 0x0045, 0x0046, 0x0047, 0x0048, 0x0050)):
+        records.append(('M', end, model.config_message(address, model.READ, 0x80 + number)))
+    records.append(('E', end + 400))
+    lines = model.expected_lines(stimulus_file(folder, 'boundary', records))
+    by_air = {}
+    for _k, index, ports, symbol, slot in masks(lines):
+        strobe = timing[int(index)]
+        strobe_slot = model.slot_index(*strobe[2:5])
+        air_slot = strobe_slot if strobe[5] + 1 < 14 else strobe_slot + 1
+        by_air[(air_slot, int(symbol))] = ports
+        assert int(slot) == air_slot % 2
+    assert by_air[(first + 3, 0)] == 'FFFFFFFF'
+    assert by_air[(first + 3, 1)] == '00000000'
+    assert by_air[(first + 3, 11)] == '00000000'
+    assert by_air[(first + 3, 12)] == '00000001'
+    assert by_air[(first + 3, 13)] == '00000003'
+    assert by_air[(first + 4, 0)] == '00000003'
+    assert by_air[(first + 4, 1)] == '00000002'
+    assert by_air[(first + 4, 2)] == '00000000'
+    values = {address: data for _d, _tag, _status, address, data in responses(lines)}
+    assert values['0040'] == '00000003'
+    assert values['0041'] == '00000001'
+    assert values['0044'] == '00000001'
+    assert values['0045'] == '00000001'
+    assert values['0046'] == '00000001'
+    assert values['0047'] == '0000000A'
+    assert values['0048'] == '00000003'
+    assert values['0050'] == '00000000'
+
+
+def test_mac_reset_abort(folder):
+    first = model.slot_index(20, 0, 0)
+    records = configure(40, 2, [0xF] * 8)
+    records += strobes(320, first, 7, 40)
+    message = model.cplane_message(0x100, 0, 20, 1, 1, 0, [model.section(0, 10, 1)])
+    records.append(('M', 3000, message))
+    records.append(('A', 3004, 16))
+    records.append(('M', 3100, model.config_message(0x0046, model.READ, 0x55)))
+    records.append(('E', 3600))
+    lines = model.expected_lines(stimulus_file(folder, 'abort', records))
+    assert responses(lines) == [['D', '55', '00', '0046', '00000001']]
+
+
+def main():
+    with tempfile.TemporaryDirectory() as folder:
+        test_encoding()
+        test_prb_rule()
+        test_structure()
+        test_masks_and_counters(folder)
+        test_mac_reset_abort(folder)
+    print('model checks passed')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
