@@ -123,6 +123,7 @@ module smc_tb;
 
   // run state
   int cycle = -1;
+  bit reset_acted = 1'b0;
   int mac_edge = 0;
   realtime core_edge_time = 0;
   realtime mac_edge_time = 0;
@@ -601,6 +602,12 @@ module smc_tb;
     bit due;
     int strobe;
     bit core_known;
+
+    // nothing is judged before the power-on reset has acted
+    if (!core_rst_n && core_low_edges >= ResetActEdges)
+      reset_acted = 1'b1;
+    if (!reset_acted)
+      return;
 
     if (core_rst_n && core_high_edges > 0)
       core_quiet++;
