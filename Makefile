@@ -9,6 +9,7 @@ all: ci
 include tests/cases/cases.mk
 include tb/bench.mk
 include flow/flow.mk
+include tests/compare/compare.mk
 
 lock:
 	$(SIGNOFF) lock

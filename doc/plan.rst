@@ -95,17 +95,21 @@ Pipeline and the merge loop
      - The parser registers the word
    * - 2
      - The parser registers the section descriptor
-   * - 3, 4
-     - The expander builds the PRB mask in two stages
+   * - 3
+     - The descriptor enters the expander queue, and the window judgment is registered
+   * - 4
+     - The expander decodes the ranges and filters into the PRB mask
    * - 5
-     - The first row and its address are registered, and the read address is presented to the grid
+     - The first row and its address are registered
    * - 6
-     - The lane merges the row
+     - The grid SRAM reads the row
    * - 7
+     - The lane merges the row into ``merge_q``
+   * - 8
      - The SRAM writes it
 
-Seven edges leave two of the nine that the window allows, for a section that waits one row behind the one before
-it. A lane merges with
+Eight edges stay within the nine that the window allows. The read address and enable reach the SRAM from the row
+register through the two-gate mux by which the builder wins the port, so the read needs no register of its own. A lane merges with
 
     merged = (hit1 ? merge_q : hit2 ? wb_q : read_data) | new_row
 
@@ -138,10 +142,11 @@ Window and hand-off pass
 ------------------------
 
 Slot n + 1 is handed off at the strobe of symbol 12 - L of slot n. The pass starts when the pipeline holds no
-accepted row of the slot. The expander holds at most three sections, so the wait is at most 3 x 14 + 9 = 51 cycles
-after the strobe. The pass reads one row every other cycle, which leaves every other read cycle of the set free for
-the late-row merge of the next revision. It reads 112 rows in 224 cycles and its last clear write lands 3 cycles
-after its last read, so it ends at most 278 cycles after the strobe.
+accepted row of the slot. The expander queue holds four sections, and the parser reads a word that ends a section
+only while three entries are free, so the wait is at most 4 x 14 + 9 = 65 cycles after the strobe. The pass reads
+one row every other cycle, which leaves every other read cycle of the set free for the late-row merge of the next
+revision. With four cycles to settle, 224 cycles of reads and 3 cycles to the last clear write, it ends at most
+296 cycles after the strobe, and about 235 cycles after it when nothing is queued.
 
 The next mask that needs the slot is released at the following strobe, at least 256 cycles later, and needs only
 its symbol 0 (for the ramp guard of air symbol 13 of slot n), which is compiled 16 cycles into the pass. Later
@@ -149,8 +154,9 @@ symbols are needed one strobe apart while the pass compiles one every 16 cycles,
 masks. Both activity tables are kept, so the guard at a slot boundary reads the previous slot's symbol 13 after the
 next slot's pass has begun.
 
-Masks are computed at release, from the strobe in the cycle after it is registered, and leave two cycles after the
-strobe. The lead is L symbols less 2.5 ns.
+Each mask is prepared one strobe ahead from the activity tables and the port map, and prepared again whenever the
+pass changes a table, so it holds the columns that the pass has compiled. It leaves two cycles after the strobe,
+which gives a lead of L symbols less 2.5 ns.
 
 Clocks
 ------

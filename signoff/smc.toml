@@ -21,3 +21,9 @@ sdc = ["sdc/smc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/smc_shift.sdc"]
+
+# a change of timing alone must fail the comparison with the first passing RTL
+[[fault]]
+patch = "tests/faults/late_config_valid.patch"
+command = "make compare-first COMPARE_TESTS=config"
+says = "outputs differ"

@@ -124,6 +124,7 @@ module smc_tb;
   // run state
   int cycle = -1;
   bit reset_acted = 1'b0;
+  bit trace = 1'b0;
   int mac_edge = 0;
   realtime core_edge_time = 0;
   realtime mac_edge_time = 0;
@@ -426,6 +427,7 @@ module smc_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     void'($value$plusargs("cases=%s", case_dir));
@@ -591,6 +593,13 @@ module smc_tb;
     end
     finish_run();
   endtask
+
+  // output trace for comparing two RTL versions cycle for cycle
+  always @(negedge core_clk) begin
+    if (trace && cycle >= 0 && !finished)
+      $display("TRACE %0d %b %h %h %h %b %h %b %b", cycle, mask_valid, mask_ports, mask_symbol, mask_slot,
+               sts_tvalid, sts_tdata, sts_tlast, ing_tready);
+  end
 
   // core side monitor, sampled in the middle of each cycle
   always @(negedge core_clk) begin
