@@ -10,6 +10,7 @@ include tests/cases/cases.mk
 include tb/bench.mk
 include flow/flow.mk
 include tests/compare/compare.mk
+include tests/checks.mk
 
 lock:
 	$(SIGNOFF) lock

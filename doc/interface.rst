@@ -338,8 +338,9 @@ Message type 192 carries one register access in 16 bytes (payload size 12).
      - write data, big-endian. Bytes 12 to 15 are the 32-bit register value and bytes 8 to 11 are ignored.
 
 Any other length or opcode is malformed. A write to an address that is not writable has no effect. Messages are
-executed in stream order, so a write takes effect before the next message is parsed, and a read returns the state
-after every earlier message in the stream.
+executed in stream order, so a write takes effect before the next message is parsed. A read waits until every
+earlier section has been merged and counted, so it returns the state after every earlier message in the stream,
+hand-off figures aside: ``MERGE_CYCLES`` changes at hand-off, which the stream does not order.
 
 Readback stream
 ~~~~~~~~~~~~~~~
