@@ -64,7 +64,8 @@
       "+test=formats",
       "+test=config",
       "+test=lead",
-      "+test=random"
+      "+test=random",
+      "+test=ingress"
     ],
     "timescale": "1ns/1ps"
   },

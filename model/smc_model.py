@@ -40,6 +40,10 @@ MAC_RISE = 4
 MERGE_SETTLE = 14
 STATUS_SETTLE = 4
 
+# the late ingress bound holds the source once this many words may wait, a few less than the FIFO takes
+FIFO_ROOM = 124
+READ_SYNC = 5
+
 # responses that can wait while sts_tready is low
 RESPONSE_DEPTH = 4
 
@@ -58,6 +62,9 @@ COUNTERS = [
     'STROBE_JUMPS', 'READ_DROPPED', 'CFG_REFUSED', 'MERGE_CYCLES', 'LATENCY_MAX',
 ]
 COUNTER_ADDRESS = {name: 0x0040 + k for k, name in enumerate(COUNTERS)}
+# reads placed against the strobes, since their value changes at a strobe
+STROBE_ORDERED = (ADDRESS_STATUS, COUNTER_ADDRESS['STROBE_JUMPS'], COUNTER_ADDRESS['MERGE_CYCLES'])
+
 REGISTER_NAMES = {ADDRESS_ID: 'ID', ADDRESS_CTRL: 'CTRL', ADDRESS_STATUS: 'STATUS', ADDRESS_RESERVED: 'reserved'}
 REGISTER_NAMES.update({address: name for name, address in COUNTER_ADDRESS.items()})
 REGISTER_NAMES.update({ADDRESS_EAXC_ID + entry: 'EAXC_ID[%d]' % entry for entry in range(ENTRIES)})
@@ -71,6 +78,10 @@ class ModelError(Exception):
 
 def slot_index(frame, subframe, slot):
     return ((frame * 10 + subframe) * 2 + slot) % SLOTS
+
+
+def strobe_valid(subframe, slot, symbol):
+    return subframe <= 9 and slot <= 1 and symbol <= 13
 
 
 def slot_fields(index):
@@ -175,7 +186,7 @@ def prb_bits(start, count, rb=0, rbg_size=None, rbg_mask=0, pairs=()):
     last = first_last
     for offset, size in pairs:
         if size == 0:
-            continue
+            break
         begin = last + 1 + offset
         end = begin + size - 1
         ranges.append((begin, end))
@@ -491,7 +502,19 @@ class Arrival:
         self.queued = self.queued and queued
 
 
-def ingress_variant(stimulus, phase, late):
+def word_costs(message):
+    structure = message_structure(message.beats, False)
+    costs = [[0, 'word'] for _beat in message.beats]
+    for item in structure.sections:
+        if not item['faulty']:
+            costs[item['end_word']] = [costs[item['end_word']][0] + len(item['rows']) + SECTION_COST, 'section']
+    costs[-1][0] += MESSAGE_COST
+    if structure.message_type == CONFIG and not structure.faults:
+        costs[-1] = [costs[-1][0] + CONFIG_COST, 'read' if structure.opcode == READ else 'word']
+    return [(max(1, cost), kind) for cost, kind in costs]
+
+
+def ingress_variant(stimulus, phase, late, costs):
     def edge_after(time):
         return math.floor((time - phase) / MAC_PERIOD) + 1
 
@@ -514,6 +537,11 @@ def ingress_variant(stimulus, phase, late):
     def is_blocked(edge):
         return any(first <= edge <= last for first, last in blocked)
 
+    # the late bound lets a word enter only once the word FIFO_ROOM places before it has surely been read
+    popped = []
+    done = -math.inf
+    rows_end = -math.inf
+    held = None
     free = -10
     results = []
     for message in stimulus.messages:
@@ -527,16 +555,32 @@ def ingress_variant(stimulus, phase, late):
         edges = []
         status = 'normal'
         edge = offer
-        for _beat in message.beats:
+        for number, _beat in enumerate(message.beats):
             edge += 1
             while is_blocked(edge):
                 edge += 1
+            if late and len(popped) >= FIFO_ROOM:
+                room = edge_after(popped[len(popped) - FIFO_ROOM]) + READ_SYNC
+                if room > edge:
+                    edge = room
+                    held = message.cycle if held is None else held
+                    while is_blocked(edge):
+                        edge += 1
             cut = [reset for reset in mac_resets if offer <= reset[0] < edge]
             if cut:
                 status = 'cut' if edges else 'dropped'
                 free = cut[0][0]
                 break
             edges.append(edge)
+            if late:
+                cost, kind = costs[message.index][number]
+                read = max(edge_time(edge) + LATENCY_MAX, done)
+                if kind == 'read':
+                    read = max(read, rows_end + MERGE_SETTLE)
+                popped.append(read)
+                done = read + cost
+                if kind == 'section':
+                    rows_end = done
         else:
             free = edge
         for cycle, length, fall, rise in flushes:
@@ -548,14 +592,17 @@ def ingress_variant(stimulus, phase, late):
             if status == 'cut' and before and len(before) == len(edges) and free >= fall:
                 status = 'lost'
         results.append((status, [edge_time(value) for value in edges], queued))
+    if held is not None and (stimulus.mac_resets or stimulus.core_resets):
+        raise ModelError('the ingress FIFO may fill at the message at cycle %d in a run with resets' % held)
     return results
 
 
 def ingress(stimulus):
     arrivals = [Arrival(message) for message in stimulus.messages]
+    costs = [word_costs(message) for message in stimulus.messages]
     for phase in MAC_PHASES:
         for late in (False, True):
-            for arrival, result in zip(arrivals, ingress_variant(stimulus, phase, late)):
+            for arrival, result in zip(arrivals, ingress_variant(stimulus, phase, late, costs)):
                 arrival.add(*result)
     for arrival in arrivals:
         statuses = {'lost' if status == 'dropped' else status for status in arrival.statuses}
@@ -596,6 +643,7 @@ class Path:
         self.notes = []
         self.trace = []
         self.chain = -math.inf
+        self.rows_end = -math.inf
         self.reset_state(0)
         self.tready = True
         self.tready_since = -math.inf
@@ -611,8 +659,7 @@ class Path:
         for previous, current in zip(stimulus.strobes, stimulus.strobes[1:]):
             before = slot_index(*previous[1:4])
             after = slot_index(*current[1:4])
-            valid = current[3] <= 1 and current[2] <= 9 and current[4] <= 13
-            self.successors.append(valid and (
+            self.successors.append(strobe_valid(*current[2:5]) and (
                 (current[4] == previous[4] + 1 and after == before) or
                 (previous[4] == 13 and current[4] == 0 and after == (before + 1) % SLOTS)))
 
@@ -676,13 +723,12 @@ class Path:
 
     def strobe(self, index):
         cycle, frame, subframe, slot, symbol = self.stimulus.strobes[index]
-        valid = slot <= 1 and subframe <= 9 and symbol <= 13
         current = slot_index(frame, subframe, slot)
         previous = self.previous_strobe
-        successor = valid and previous is not None and previous[2] and (
+        successor = strobe_valid(subframe, slot, symbol) and previous is not None and (
             (symbol == previous[1] + 1 and current == previous[0]) or
             (previous[1] == 13 and symbol == 0 and current == (previous[0] + 1) % SLOTS))
-        self.previous_strobe = (current, symbol, valid)
+        self.previous_strobe = (current, symbol)
         self.trace.append('%6d strobe %d slot %d symbol %d' % (cycle, index, current, symbol))
         lead = self.lead + 1
         forced = True
@@ -691,8 +737,6 @@ class Path:
             self.running = False
         if not self.running:
             if self.enable:
-                if not valid:
-                    raise ModelError('restart at the invalid strobe at cycle %d' % cycle)
                 self.restart(cycle, current, symbol, lead)
         else:
             forced = False
@@ -799,7 +843,7 @@ class Path:
                 continue
             symbol = self.stimulus.strobes[index][4]
             quiet = self.running and self.enable and self.successors[index] and symbol != 11 - self.lead
-            if kind == 'write' or (kind == 'section' and quiet and not boundaries):
+            if kind == 'free' or (kind == 'section' and quiet and not boundaries):
                 continue
             boundaries.append(cycle)
         segments = []
@@ -858,7 +902,11 @@ class Path:
                 low = arrival.low[last] + LATENCY_MIN
                 cost = CONFIG_COST
             high = max(base, self.chain)
+            if kind == 'config' and item.opcode == READ:
+                high = max(high, self.rows_end + MERGE_SETTLE)
             self.chain = high + cost
+            if kind == 'section':
+                self.rows_end = self.chain
             if high >= reset:
                 if kind == 'config' and item.opcode == READ:
                     raise ModelError('read at cycle %d may meet the core reset' % message.cycle)
@@ -868,10 +916,10 @@ class Path:
             key = ('place', message.index, item['index'] if kind == 'section' else -1)
             if kind == 'section':
                 sort = 'section'
-            elif item.opcode == READ or item.address == ADDRESS_CTRL:
-                sort = 'read'
+            elif item.opcode == READ:
+                sort = 'ordered' if item.address in STROBE_ORDERED else 'free'
             else:
-                sort = 'write'
+                sort = 'ordered' if item.address == ADDRESS_CTRL else 'free'
             segment = self.place(low, high, key, description + ' arrives before or after a strobe', sort)
             if kind == 'section':
                 self.section(message, item, segment)
@@ -1071,8 +1119,6 @@ class Path:
                 if self.merge_cycles is None:
                     return 0, None, 'MERGE_CYCLES of this slot depends on merge timing that the specification leaves open'
                 return 0, self.merge_cycles, None
-            if name in ('ROW_UPDATES', 'CONFLICT_PRBS') and low <= self.merge_busy:
-                return 0, None, '%s is read while accepted rows may still be merging' % name
             if name == 'CONFLICT_PRBS' and self.conflicts_unknown:
                 return 0, None, 'CONFLICT_PRBS depends on whether rows landed before the clear of a restart'
             return 0, self.counters[name] & ALL_ONES, None

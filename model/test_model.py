@@ -76,6 +76,9 @@ def test_prb_rule():
         list(range(8, 12)) + list(range(16, 20)) + list(range(28, 32)) + list(range(36, 40))
     assert prbs(model.prb_bits(100, 10, pairs=[(5, 10), (0, 3), (20, 0)])) == \
         list(range(100, 110)) + list(range(115, 128))
+    assert prbs(model.prb_bits(100, 10, pairs=[(5, 10), (7, 0), (0, 3), (1, 1)])) == \
+        list(range(100, 110)) + list(range(115, 125))
+    assert prbs(model.prb_bits(100, 10, pairs=[(0, 0), (5, 10)])) == list(range(100, 110))
     assert prbs(model.prb_bits(1, 9, rb=1, pairs=[(2, 6)])) == [1, 3, 5, 7, 9, 13, 15, 17]
     assert prbs(model.prb_bits(250, 0, pairs=[(0, 5)])) == list(range(250, 273))
     assert prbs(model.prb_bits(0, 0, rbg_size=1, rbg_mask=0x0FFFFFFF)) == list(range(0, 28))
@@ -160,6 +163,57 @@ def test_mac_reset_abort(folder):
     assert responses(lines) == [['D', '55', '00', '0046', '00000001']]
 
 
+def test_strobe_fields(folder):
+    first = model.slot_index(30, 0, 0)
+    records = configure(40, 1, [0xF] * 8)
+    records += strobes(320, first, 2, 8)
+    frame, subframe, slot = model.slot_fields(first + 7)
+    stray = model.slot_index(frame - 1, subframe + 10, slot)
+    assert stray == first + 7
+    records.append(('S', 320 + 256 * 8, frame - 1, subframe + 10, slot, 4))
+    records += strobes(320 + 256 * 9, first + 7, 5, 3)
+    records.append(('S', 320 + 256 * 12, frame, subframe, slot, 15))
+    records += strobes(320 + 256 * 13, first + 9, 0, 2)
+    records.append(('M', 320 + 256 * 15, model.config_message(0x0049, model.READ, 0x66)))
+    records.append(('E', 320 + 256 * 16))
+    lines = model.expected_lines(stimulus_file(folder, 'fields', records))
+    by_strobe = {int(index): (ports, symbol, slot) for _k, index, ports, symbol, slot in masks(lines)}
+    assert by_strobe[8] == ('FFFFFFFF', '5', str(stray % 2))
+    assert by_strobe[12] == ('FFFFFFFF', '2', str((first + 8) % 2))
+    assert responses(lines) == [['D', '66', '00', '0049', '00000003']]
+
+
+def test_read_behind_sections(folder):
+    first = model.slot_index(40, 0, 0)
+    records = configure(40, 1, [0xF] * 8)
+    records += strobes(320, first, 5, 30)
+    records.append(('M', 3000, cplane(first + 2, 0x100, 0, 0, [model.section(0, 50, 14), model.section(25, 50, 14)])))
+    records.append(('M', 3000, model.config_message(0x0048, model.READ, 0x70)))
+    records.append(('M', 3000, model.config_message(0x0047, model.READ, 0x71)))
+    records.append(('E', 320 + 256 * 30))
+    lines = model.expected_lines(stimulus_file(folder, 'behind', records))
+    assert responses(lines) == [['D', '70', '00', '0048', '0000001C'], ['D', '71', '00', '0047', '0000015E']]
+
+
+def test_backpressure(folder):
+    first = model.slot_index(50, 0, 0)
+    records = configure(40, 1, [0xF] * 8)
+    records += strobes(320, first, 5, 30)
+    heavy = [model.section(0, 10, 14) for _ in range(8)]
+    for entry in range(4):
+        records.append(('M', 3000, cplane(first + 2, 0x100 + entry, 0, 0, heavy)))
+    for number in range(200):
+        records.append(('M', 3000, model.ecpri_message(0, bytes(4))))
+    records.append(('E', 320 + 256 * 30))
+    stimulus = model.Stimulus(stimulus_file(folder, 'pressure', records))
+    arrivals = model.ingress(stimulus)
+    words = sum(len(message.beats) for message in stimulus.messages[:-1])
+    assert words > model.FIFO_ROOM
+    last = arrivals[-1]
+    assert last.low[0] < 3000 + words * model.MAC_PERIOD + 20
+    assert last.high[0] > 3000 + 4 * 8 * 14
+
+
 def main():
     with tempfile.TemporaryDirectory() as folder:
         test_encoding()
@@ -167,6 +221,9 @@ def main():
         test_structure()
         test_masks_and_counters(folder)
         test_mac_reset_abort(folder)
+        test_strobe_fields(folder)
+        test_read_behind_sections(folder)
+        test_backpressure(folder)
     print('model checks passed')
     return 0
 

@@ -1,6 +1,6 @@
 BENCH_DIR ?= build/bench
 BENCH_CASES ?= tests/cases
-BENCH_TESTS ?= workload idle interleave window forward restart resets formats config lead random
+BENCH_TESTS ?= workload idle interleave window forward restart resets formats config lead random ingress
 BENCH_PERIOD ?= 1.25
 BENCH_THREADS ?= 4
 

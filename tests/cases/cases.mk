@@ -1,4 +1,4 @@
-CASES := workload idle interleave window forward restart resets formats config lead random
+CASES := workload idle interleave window forward restart resets formats config lead random ingress
 PYTHON ?= python3
 
 .PHONY: cases cases-check

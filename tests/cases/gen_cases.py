@@ -40,6 +40,7 @@ class Case:
         self.sequence = {}
         self.tag = 0
         self.figures = []
+        self.shapes = {}
 
     def add(self, cycle, kind, data, comment=None):
         self.items.append((int(cycle), self.order, kind, data, comment))
@@ -73,7 +74,12 @@ class Case:
 
     def raw(self, cycle, message, keeps=None, comment=None):
         self.add(cycle, 'M', lambda: model.to_beats(message, keeps), comment)
-        return (len(message) + 7) // 8
+        return self.shape(message, keeps)
+
+    def shape(self, message, keeps):
+        beats = model.to_beats(message, keeps)
+        self.shapes[self.order - 1] = (len(beats), beats[-1][1])
+        return len(beats)
 
     def cplane(self, cycle, eaxc, target, start_symbol, sections, comment=None, sequence=None, skip=0, keeps=None,
                **options):
@@ -93,7 +99,7 @@ class Case:
 
         probe = model.cplane_message(eaxc, 0, start_symbol=start_symbol, sections=sections, **options)
         self.add(cycle, 'M', build, comment)
-        return (len(probe) + 7) // 8
+        return self.shape(probe, keeps)
 
     def write(self, cycle, address, value, comment=None, tag=None, **options):
         tag = self.next_tag() if tag is None else tag
@@ -185,6 +191,10 @@ class Timeline:
         self.slot = slot % SLOTS
         self.symbol = symbol
         self.comment = comment
+
+    def stray(self, frame, subframe, slot, symbol, comment=None):
+        self.jump(model.slot_index(frame, subframe, slot), symbol, comment)
+        self.emit((frame, subframe, slot))
 
     def at(self, slot, symbol):
         return self.cycles[(slot % SLOTS, symbol)]
@@ -450,6 +460,8 @@ def run_forward():
                 'eAxC 2 symbol 6 with one row between, 10 conflicts')
     case.cplane(cycle, ids[4], slot, 0, [plain(200, 0)], 'eAxC 4 symbol 13 across two messages, 10 conflicts')
     case.cplane(cycle, ids[4], slot, 13, [plain(250, 10, 1)])
+    case.reads(cycle, [COUNTER[name] for name in ('CONFLICT_PRBS', 'ROW_UPDATES', 'SECTIONS_ACCEPTED')],
+               'right behind the sections, after every row is merged')
 
     # three updates of one row, and rows alternating between the sets
     cycle = timeline.at(first + 2, 5) + 60
@@ -459,6 +471,7 @@ def run_forward():
     case.cplane(cycle, ids[7], slot, 13, [plain(0, 10, 1)], 'eAxC 7 symbol 13 in set, other set, set again')
     case.cplane(cycle, ids[7], following, 13, [plain(0, 10, 1)])
     case.cplane(cycle, ids[7], slot, 13, [plain(5, 10, 1)])
+    case.reads(cycle, [COUNTER['ROW_UPDATES'], COUNTER['CONFLICT_PRBS']])
 
     # reopened set: slot + 2 uses the set of slot, cleared by its pass
     after = timeline.at(slot - 1, 12 - lead) + 256 + 50
@@ -540,6 +553,41 @@ def run_restart():
     sender.cplane(DEFAULT_IDS[2], other + 3, 0, [plain(0, 10)], 'three ahead, early')
     sender.reads([STATUS, COUNTER['STROBE_JUMPS']])
     assert restart + model.CLEAR_END_MAX < timeline.at(other, 7)
+
+    # strobes with fields out of range
+    # Each one is a jump and restarts the block at the slot index of its fields, so the valid strobe after it is
+    # a successor. The fields sweep subframe + slot / 2 from 10 to 46.
+    timeline.run_to(other + 2, 2)
+    symbols = [3, 5, 11, 13, 0, 7, 2, 6, 4, 12, 1, 10, 8]
+    for number, total in enumerate(range(10, 47)):
+        subframe = max(total - 31, min(total - 1, [15, 12, 10, 4, 0, 9, 13][number % 7]))
+        slot = 2 * (total - subframe) + number % 2
+        frame = 255 if number % 9 == 4 else (37 * number + 11) % 256
+        symbol = symbols[number % len(symbols)]
+        timeline.stray(frame, subframe, slot, symbol, 'subframe %d slot %d, a jump and a restart at slot %d symbol %d'
+                       % (subframe, slot, model.slot_index(frame, subframe, slot), symbol))
+        timeline.run(1)
+        if number % 6 == 5:
+            sender = Sender(case, case.strobe_cycles[-1] + 60, spacing=1)
+            sender.read(COUNTER['STROBE_JUMPS'], 'the strobes after them follow their slot indices')
+    timeline.cycle += 200
+    timeline.stray(70, 4, 1, 15, 'symbol 15, a jump and a restart after which the next strobe is a jump again')
+    timeline.cycle += 400
+    timeline.jump(other + 30, 3)
+    timeline.run(2)
+    timeline.stray(71, 8, 0, 14, 'symbol 14, the same')
+    timeline.cycle += 400
+    timeline.jump(other + 40, 5, 'restart at the next strobe, the last before the live slots')
+    restart = timeline.cycle
+    timeline.run_to(other + 46, 0)
+    sender = Sender(case, timeline.at(other + 40, 7) + 60, spacing=1)
+    sender.reads([STATUS, COUNTER['STROBE_JUMPS'], COUNTER['SECTIONS_STOPPED']])
+    window = Window(timeline, 2, restart, other + 40)
+    background(case, window, rng, range(other + 41, other + 46), DEFAULT_IDS, 3, 'sections after the last restart')
+    sender = Sender(case, timeline.at(other + 41, 2) + 60)
+    sender.cplane(DEFAULT_IDS[0], other + 43, 0, [plain(0, 0)], 'first live slot after it')
+    sender.cplane(DEFAULT_IDS[3], other + 43, 12, [plain(0, 0, 2)])
+    sender.cplane(DEFAULT_IDS[5], other + 44, 0, [plain(0, 0, 1)])
     final_reads(case, timeline.cycle + 300)
     return case
 
@@ -666,8 +714,10 @@ def run_formats():
     sender.cplane(ids[0], slot, 0, [section(0, 10, 3, extensions=[extension12(0, [(0, 1)])])],
                   'symbolMask 0 writes no row')
     sender.cplane(ids[0], slot, 9, [plain(272, 5, 1, rb=1), plain(272, 0, 1)], 'startPrbc 272')
-    sender.cplane(ids[1], slot + 1, 0, [section(0, 100, 14, section_type=3)], 'same rows in the next slot',
-                  section_type=3)
+    cycle = sender.cplane(ids[1], slot + 1, 0, [section(0, 100, 14, section_type=3)], 'same rows in the next slot',
+                          section_type=3)
+    case.reads(cycle, [COUNTER[name] for name in ('CONFLICT_PRBS', 'ROW_UPDATES', 'SECTIONS_ACCEPTED')],
+               'right behind the sections, after every row is merged')
 
     # sequence check and eAxC table
     slot = first + 5
@@ -751,6 +801,32 @@ def run_formats():
                comment='tkeep 3F on the last beat of a write', rows=0)
     sender.read(EAXC_ID + 5, 'entry 5 unchanged')
     sender.cplane(ids[5], slot, 9, [good], 'entry 5 still known')
+
+    # extension 12: a padding pair ends the list, in each pair position, with the pairs in both halves of a word
+    slot = first + 7
+    table = ids[:7] + [0x2007]
+    sender = Sender(case, timeline.at(first + 5, 1) + 60)
+    pairs = [(1, 3), (2, 4), (0, 2), (5, 6)]
+    row = 0
+    comment = 'extension 12 with a padding pair and ignored pairs after it, then every PRB of the row'
+    for section_type in (1, 3):
+        for shift in (0, 1):
+            for length, padding in ((2, 0), (2, 1), (3, 0), (3, 1), (3, 2), (3, 3)):
+                entry, symbol = row % 4, 4 + row // 4
+                gap = 7 * ((row + row // 6) % 2)
+                listed = [pair if k != padding else (gap, 0) for k, pair in enumerate(pairs[:2 * length - 2])]
+                extensions = [extension_other(11, 1)] * shift
+                extensions.append(extension12(1 << symbol, listed, extension_length=length))
+                offset = (16 if section_type == 1 else 20) + (8 if section_type == 1 else 12) + 4 * shift
+                assert offset % 8 == 4 * shift
+                start = 20 + 7 * row
+                sender.cplane(table[entry], slot, symbol, [section(start, 5, 1, section_type=section_type,
+                                                                   extensions=extensions)],
+                              comment, section_type=section_type)
+                cycle = sender.cplane(table[entry], slot, symbol, [plain(0, 0, 1)])
+                comment = None
+                row += 1
+            case.reads(cycle, [COUNTER['CONFLICT_PRBS'], COUNTER['ROW_UPDATES']])
 
     sender = Sender(case, timeline.at(first + 6, 2) + 60, spacing=1)
     sender.reads([COUNTER[name] for name in model.COUNTERS if name != 'MERGE_CYCLES'] + ALL_SEQ_GAPS,
@@ -945,8 +1021,105 @@ def run_random():
     return case
 
 
+FIFO_WORDS = 128
+OTHER_TYPES = [0, 1, 3, 5, 255]
+
+
+def message_ends(case):
+    position = 0
+    ends = set()
+    for _cycle, order, kind, _data, _comment in sorted(case.items, key=lambda item: (item[0], item[1])):
+        if kind == 'M':
+            count, keep = case.shapes[order]
+            position += count
+            ends.add(((position - 1) % FIFO_WORDS, keep))
+    return position, ends
+
+
+def short_message(case, rng, cycle, words, keep, slot, comment=None):
+    if words == 3 and keep == 0xFF:
+        roll = rng.random()
+        if roll < 0.5:
+            shape = plain(rng.randrange(273), rng.randint(1, 40), 1)
+            case.cplane(cycle, DEFAULT_IDS[rng.randrange(4)], slot, rng.randrange(14), [shape], comment)
+        elif roll < 0.75:
+            case.cplane(cycle, 0x7000 + rng.randrange(16), slot, 0, [plain(0, 10, 1)], comment)
+        else:
+            case.cplane(cycle, DEFAULT_IDS[rng.randrange(8)], slot, 0, [plain(0, 10, 1)], comment, direction=0)
+    elif words == 2 and keep == 0xFF and rng.random() < 0.3:
+        case.read(cycle, rng.choice([COUNTER[name] for name in ('MSG_OTHER', 'MSG_UNKNOWN_EAXC', 'ROW_UPDATES',
+                                                                  'CONFLICT_PRBS', 'SECTIONS_ACCEPTED')]), comment)
+    else:
+        size = 8 * words - (4 if keep == 0x0F else 0) - 4
+        case.raw(cycle, model.ecpri_message(rng.choice(OTHER_TYPES), bytes(rng.getrandbits(8) for _ in range(size))),
+                 comment=comment)
+
+
+def run_ingress():
+    case = Case('ingress', 22)
+    rng = case.rng
+    lead = 2
+    case.configure(40, lead, comment='configuration, L = 2')
+    first = model.slot_index(140, 6, 0)
+    timeline = Timeline(case, 320, first, 7)
+    timeline.run_to(first + 7, 0)
+    ids = DEFAULT_IDS
+    counts = [COUNTER[name] for name in ('ROW_UPDATES', 'CONFLICT_PRBS', 'SECTIONS_ACCEPTED')]
+
+    # sections four deep in the expander queue
+    # A read holds the parser until the first message has merged, so the second waits whole in the FIFO and its
+    # one-word sections follow its long section at one a cycle.
+    slot = first + 3
+    cycle = timeline.at(first + 1, 11) + GUARD
+    comment = 'one-symbol sections queued behind a long section, counts right behind them'
+    for entry, start_symbol in ((0, 0), (1, 3), (2, 8), (3, 11)):
+        rows = 14 - start_symbol
+        case.cplane(cycle, ids[entry + 4], slot, start_symbol, [plain(0, 100, rows), plain(100, 100, rows)], comment)
+        case.reads(cycle, counts)
+        shorts = [plain(200 + 8 * k, 1 + k, 1) for k in range(8)]
+        shorts[3] = section(190, 8, 1, rb=1)
+        case.cplane(cycle, ids[entry], slot, start_symbol, [plain(0, 180, rows)] + shorts)
+        case.reads(cycle, counts)
+        case.cplane(cycle, ids[entry], slot, start_symbol, [plain(0, 0, 1)],
+                    'every PRB of the row, so the conflicts count the PRBs that the queued sections set'
+                    if entry == 0 else None)
+        case.read(cycle, COUNTER['CONFLICT_PRBS'])
+        cycle += 300
+        comment = None
+
+    # the FIFO fills behind sections of 112 rows each, then short messages put a last word on every entry
+    slot = first + 4
+    cycle = timeline.at(first + 2, 11) + GUARD
+    for entry in range(4, 8):
+        sections = [plain((23 * entry + 7 * k) % 200, 30 + 5 * k, 14) for k in range(8)]
+        case.cplane(cycle, ids[entry], slot, 0, sections,
+                    'four messages of 112 rows, then short messages back to back' if entry == 4 else None)
+    case.reads(cycle, counts)
+    position, ends = message_ends(case)
+    missing = {(entry, keep) for entry in range(FIFO_WORDS) for keep in (0xFF, 0x0F)} - ends
+    shapes = [(words, keep) for words in (1, 2, 3) for keep in (0xFF, 0x0F)]
+    comment = 'short messages of one to three words, with last words on every FIFO entry'
+    number = 0
+    while missing:
+        useful = [shape for shape in shapes if ((position + shape[0] - 1) % FIFO_WORDS, shape[1]) in missing]
+        words, keep = rng.choice(useful or shapes)
+        short_message(case, rng, cycle, words, keep, slot, comment)
+        comment = None
+        position += words
+        missing.discard(((position - 1) % FIFO_WORDS, keep))
+        number += 1
+        if number % 24 == 0:
+            case.reads(cycle, counts + [COUNTER['MSG_OTHER'], COUNTER['MSG_UNKNOWN_EAXC']])
+            position, ends = message_ends(case)
+            missing -= ends
+    case.reads(cycle, counts + [COUNTER['MSG_OTHER'], COUNTER['MSG_UNKNOWN_EAXC']], 'after the last of them')
+    final_reads(case, timeline.cycle + 300)
+    assert len(message_ends(case)[1]) == 2 * FIFO_WORDS
+    return case
+
+
 RUNS = [run_workload, run_idle, run_interleave, run_window, run_forward, run_restart, run_resets, run_formats,
-        run_config, run_lead, run_random]
+        run_config, run_lead, run_random, run_ingress]
 
 
 def main():
