@@ -45,7 +45,7 @@ Each survivor was taken to a test written from the specification:
      - ``ingress``: the FIFO fills, and every one of the 128 entries holds a last word with each keep value
      - survive
 
-The second run, with the twelve runs of commit d0e5b1e, caught 25 of 30::
+The second run, with the twelve runs of commit b7fb61c, caught 25 of 30::
 
    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
    control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
