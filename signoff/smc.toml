@@ -6,9 +6,9 @@ design = "design.json"
 variant = "base"
 
 [files]
-synth = "build/flow/smc/base/results/1_synth.v"
-odb = "build/flow/smc/base/results/6_final.odb"
-gds = "build/flow/smc/base/results/6_final.gds"
+synth = "build/flow/smc/synth/synth.v"
+odb = "build/backend/6_final.odb"
+gds = "build/backend/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -21,6 +21,37 @@ sdc = ["sdc/smc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/smc_shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ing_write.write_gray_q*", "u_fifo.read_gray_q*", "u_fifo.pop_pointer_q[7]"]
+reason = "FIFO pointers in Gray code, each into a two-flop synchronizer of the other domain; synthesis keeps the read pointer's top Gray bit in the binary pointer's register, which holds the same value"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.request_q*", "u_ing_write.flush_ack_q*"]
+reason = "flush request, raised by a core reset, and its acknowledge: a level handshake through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mac_rst_n"]
+reason = "outside pin; the MAC reset is asserted synchronously through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "outside pin; asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.flag_q*"]
+reason = "end-of-message flags stored beside each FIFO word and read only behind the synchronized write pointer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chained after global placement; the RTL leaves scan_in unread and ties scan_out low"
 
 # a change of timing alone must fail the comparison with the first passing RTL
 [[fault]]

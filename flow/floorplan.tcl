@@ -1,0 +1,33 @@
+# core from the synthesized netlist: cells and SRAMs over the core at the target utilization
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $::env(PLACE_SITE)]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set netlist_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {$netlist_area / $::env(SMC_UTILIZATION)}]
+set core_height [expr {sqrt($core_area / $::env(SMC_ASPECT))}]
+
+# rows are 0.27 um and sites 0.054 um; both edges land on the grid
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+unset -nocomplain ::env(CORE_UTILIZATION)
+utl::info FLW 900 [format "netlist area %.1f um2, core %.3f x %.3f um, utilization %.4f" \
+  $netlist_area $core_width $core_height [expr {$netlist_area / $core_width / $core_height}]]

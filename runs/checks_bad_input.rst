@@ -1,0 +1,46 @@
+Flow checks on bad inputs
+=========================
+
+Floorplan check on a turned SRAM
+--------------------------------
+
+The floorplan check (``flow/check_floorplan.tcl``, run by ``make floorplan-check``) was run once on a copy of the
+placed database in which one north SRAM, lane 2's set 0, was mirrored only (MY) in place of being turned R180,
+which is the orientation that the plan rejects because its clock pins then face away from the band. The copy was
+made in the build folder with ``place_macro -orientation MY -exact -allow_overlap`` at the macro's own corner.
+
+The check failed on that macro and exited with status 1::
+
+   check macro          FAIL  g_lane\[2\].u_lane.g_grid\[0\].u_ram.u_macro MY orientation MY, expected R180, clock pin away from the band, pins off the M4 tracks
+   check result: 1 failed
+
+On the database as placed, every item passed (placement 4). An earlier trial on placement 3's database, with the
+same SRAM set to R0 and its corner left where it was, also failed the keep-out and spacing items, because the
+turned macro then covered placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Items failed
+     - Exit status
+   * - Placement 4 as placed
+     - 0
+     - 0
+   * - Lane 2 set 0 mirrored MY
+     - 1 (macro)
+     - 1
+
+Flow check on a misnamed constraint
+-----------------------------------
+
+The constraint check of ``make flow-check`` was run once with a copy of the functional constraints in which the
+end-of-message flag registers were misnamed (``u_fifo.flags_q*`` for ``u_fifo.flag_q*``). The OpenROAD session
+itself finished cleanly, because ``check_setup`` reports nothing for an exception whose objects are missing, but
+the log scan that ``flow-check`` applies after it found the pattern::
+
+   [WARNING STA-0349] instance 'u_fifo.flags_q*' not found.
+   [WARNING STA-0471] no valid objects specified for -from.
+
+and ``flow-check`` fails on such a line. This is why the target scans the log rather than trusting the session's
+exit status.
