@@ -12,6 +12,7 @@ include flow/flow.mk
 -include flow/backend.mk
 include tests/compare/compare.mk
 include tests/checks.mk
+include tests/power/power.mk
 
 lock:
 	$(SIGNOFF) lock
