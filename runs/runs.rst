@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the SMC RTL at five lanes, unless the row says otherwise. Timing is setup at
 the slow corner with the placement's wire estimate and ideal clocks; hold is from ideal clocks as well. Overflow is
-the global placer's final overflow. No run has been routed yet, so there is no DRC count. Area is that of cells
+the global placer's final overflow. Rows from the clock tree on are at the slow and fast corners, slow / fast; the DRC column is the router's marker count. Area is that of cells
 and SRAMs by their LEF sizes.
 
 .. list-table::
@@ -81,3 +81,30 @@ and SRAMs by their LEF sizes.
      - none
      - none
      - checks_bad_input
+   * - clock tree 1
+     - clock tree, repaired (placement estimate)
+     - +62.4 / +192.5 (core, slow / fast)
+     - 0
+     - +27.0 / +14.8
+     - none
+     - none
+     - 8,910
+     - cts_1
+   * - global route 1
+     - global route, repaired
+     - +63.0 / +193.0
+     - 0
+     - +17.7 / +14.5
+     - 0
+     - none
+     - 8,958
+     - route_1
+   * - detailed route 1
+     - routed, extracted, GDS streamed
+     - +58.6 / +205.8
+     - 0
+     - +19.1 / +5.7
+     - 0
+     - 0 markers, 0 antenna
+     - 8,958
+     - route_1

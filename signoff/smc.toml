@@ -1,4 +1,4 @@
-include = "signoff/smc.limits.toml"
+include = ["signoff/smc.limits.toml", "signoff/smc.power.toml"]
 name = "smc-$variant"
 design = "design.json"
 

@@ -1,0 +1,113 @@
+BACKEND_DIR := $(CURDIR)/build/backend
+BACKEND_LOGS := $(BACKEND_DIR)/logs
+BACKEND_REPORTS := $(BACKEND_DIR)/reports
+BACKEND_THREADS := 8
+BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# library lists as the flow's configuration resolves them
+backend_orfs_value = $(shell env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk SMC_ROOT=$(CURDIR) WORK_HOME=$(BACKEND_DIR)/orfs FLOW_VARIANT=base \
+  print-$(1) | sed -n 's/^$(1): //p')
+BACKEND_SLOW_LIBS = $(call backend_orfs_value,WC_NLDM_LIB_FILES) $(BACKEND_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+BACKEND_FAST_LIBS = $(call backend_orfs_value,BC_NLDM_LIB_FILES) $(BACKEND_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+BACKEND_ENV = SMC_ROOT=$(CURDIR) SMC_PLATFORM=$(BACKEND_PLATFORM) SMC_THREADS=$(BACKEND_THREADS) \
+  SMC_SDC=$(CURDIR)/sdc/smc_func.sdc SMC_DONT_USE="$(FLOW_DONT_USE)" SMC_REPORTS=$(BACKEND_REPORTS) \
+  SMC_SLOW_LIBS="$(BACKEND_SLOW_LIBS)" SMC_FAST_LIBS="$(BACKEND_FAST_LIBS)"
+
+# one openroad session: script, log name, settings of its own
+define backend_openroad
+	mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	start=$$(date +%s); env $(BACKEND_ENV) $(3) openroad -threads $(BACKEND_THREADS) -no_init -exit \
+	  $(CURDIR)/flow/$(1) > $(BACKEND_LOGS)/$(2).log 2>&1 || { tail -30 $(BACKEND_LOGS)/$(2).log; exit 1; }; \
+	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(BACKEND_LOGS)/$(2).time
+endef
+
+.PHONY: backend cts global-route route final gds tree-report
+
+backend: cts global-route route final gds tree-report power-sources layout-picture
+
+cts: $(BACKEND_DIR)/4_cts.odb
+
+$(BACKEND_DIR)/4_cts.odb: $(PLACED_ODB) flow/clock.tcl sdc/smc_func.sdc
+	$(call backend_openroad,clock.tcl,4_cts,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@)
+
+global-route: $(BACKEND_DIR)/5_1_grt.odb
+
+# detailed routing waits for a global route within this much of setup closure
+ROUTE_WNS_FLOOR_PS ?= -50
+
+$(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_DIR)/4_cts.odb flow/route.tcl
+	$(call backend_openroad,route.tcl,5_1_grt,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_ROUTE_STEP=global \
+	  SMC_ROUTE_WNS_FLOOR_PS=$(ROUTE_WNS_FLOOR_PS) SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
+
+route: $(BACKEND_DIR)/5_route.odb
+
+$(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/5_1_grt.odb
+	$(call backend_openroad,route.tcl,5_2_route,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_ROUTE_STEP=detail)
+
+final: $(BACKEND_DIR)/6_final.odb
+
+$(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/5_route.odb flow/final.tcl
+	$(call backend_openroad,final.tcl,6_final,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_FINAL_STEP=database \
+	  SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
+	for corner in slow fast; do \
+	  libs="$(BACKEND_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(BACKEND_FAST_LIBS)"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) backend-model BACKEND_CORNER=$$corner \
+	    BACKEND_CORNER_LIBS="$$libs" || exit 1; \
+	done
+
+# timing model of one corner, in a session of its own
+.PHONY: backend-model
+backend-model:
+	$(call backend_openroad,final.tcl,6_model_$(BACKEND_CORNER),SMC_INPUT_ODB=$(BACKEND_DIR)/6_final.odb \
+	  SMC_FINAL_STEP=model SMC_CORNER=$(BACKEND_CORNER) SMC_LIBS="$(BACKEND_CORNER_LIBS)" \
+	  SMC_SPEF=$(BACKEND_DIR)/6_final.spef SMC_MODEL=$(BACKEND_DIR)/smc_$(BACKEND_CORNER).lib)
+
+gds: $(BACKEND_DIR)/6_final.gds
+
+# the LEF paths of the layer map count from the DEF's folder
+$(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(BACKEND_DIR)/klayout.lyt --reference-dir $(BACKEND_DIR) \
+	  --lef-files $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef $(call backend_orfs_value,SC_LEF) \
+	  $(call backend_orfs_value,ADDITIONAL_LEFS)
+	start=$$(date +%s); GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=smc -rd in_def=$(BACKEND_DIR)/6_final.def \
+	  -rd in_files="$(call backend_orfs_value,GDS_FILES)" -rd seal_file= -rd out_file=$(BACKEND_DIR)/6_final.partial.gds \
+	  -rd tech_file=$(BACKEND_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(BACKEND_LOGS)/6_gds.log 2>&1 || { tail -20 $(BACKEND_LOGS)/6_gds.log; exit 1; }; \
+	  echo "6_gds: $$(( $$(date +%s) - start )) s" | tee $(BACKEND_LOGS)/6_gds.time
+	mv $(BACKEND_DIR)/6_final.partial.gds $@
+
+# skew and insertion of every core_clk sink at each corner, from the routed database and its extraction
+TREE_SKEW_LIMIT_PS ?= 80
+TREE_INSERTION_LIMIT_PS ?= 350
+TREE_ODB ?= $(BACKEND_DIR)/6_final.odb
+TREE_SPEF ?= $(BACKEND_DIR)/6_final.spef
+
+tree-report: $(BACKEND_DIR)/6_final.odb
+	for corner in slow fast; do \
+	  libs="$(BACKEND_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(BACKEND_FAST_LIBS)"; \
+	  env $(BACKEND_ENV) SMC_CORNER=$$corner SMC_LIBS="$$libs" SMC_ODB=$(TREE_ODB) SMC_SPEF=$(TREE_SPEF) \
+	    SMC_SKEW_LIMIT_PS=$(TREE_SKEW_LIMIT_PS) SMC_INSERTION_LIMIT_PS=$(TREE_INSERTION_LIMIT_PS) \
+	    SMC_REPORT=$(BACKEND_REPORTS)/tree_$$corner.txt \
+	    openroad -threads $(BACKEND_THREADS) -no_init -exit $(CURDIR)/flow/tree_report.tcl \
+	    > $(BACKEND_LOGS)/tree_$$corner.log 2>&1; status=$$?; \
+	  cat $(BACKEND_REPORTS)/tree_$$corner.txt 2>/dev/null; tail -1 $(BACKEND_LOGS)/tree_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# layout picture for the README, and a small copy under runs/
+.PHONY: layout-picture power-sources
+
+layout-picture: $(BACKEND_DIR)/6_final.gds
+	klayout -zz -rd gds=$< -rd layers=$(BACKEND_PLATFORM)/KLayout/asap7.lyp -rd picture=$(BACKEND_DIR)/layout.png \
+	  -rd width=2400 -r flow/layout_picture.py
+	klayout -zz -rd gds=$< -rd layers=$(BACKEND_PLATFORM)/KLayout/asap7.lyp -rd picture=runs/layout.png \
+	  -rd width=640 -r flow/layout_picture.py
+
+# bump feeds of the final layout for sign-off's drop analysis
+power-sources: signoff/smc.power.toml
+
+signoff/smc.power.toml: $(BACKEND_DIR)/6_final.odb signoff/power_sources.py
+	$(PYTHON) signoff/power_sources.py build/backend/6_final.def $@

@@ -1,0 +1,69 @@
+set_thread_count $::env(SMC_THREADS)
+source $::env(SMC_PLATFORM)/liberty_suppressions.tcl
+
+# slow and fast corners
+define_corners slow fast
+foreach lib $::env(SMC_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(SMC_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(SMC_INPUT_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SMC_SDC)
+source $::env(SMC_PLATFORM)/setRC.tcl
+set_dont_use $::env(SMC_DONT_USE)
+
+proc report_stage {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 950 [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+# signals on M2 to M7, the tree on M4 to M7; M8 and M9 carry power alone
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+if {$::env(SMC_ROUTE_STEP) eq "global"} {
+  global_route -congestion_report_file $::env(SMC_REPORTS)/congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage "global route"
+
+  # repair on the routed estimate, rerouting what it changed
+  global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(SMC_REPORTS)/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_stage "global route after repair"
+
+  # detailed routing starts only near timing closure
+  set floor $::env(SMC_ROUTE_WNS_FLOOR_PS)
+  set worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+  report_checks -path_delay max -group_path_count 5 -digits 1 -format full_clock_expanded
+  report_checks -path_delay min -group_path_count 5 -digits 1
+  report_design_area
+  if {$worst < $floor} {
+    write_db [file rootname $::env(SMC_OUTPUT_ODB)]-failed.odb
+    utl::error FLW 951 [format "setup WNS %.1f ps at global route is below %.1f ps" $worst $floor]
+  }
+
+  # ASAP7 has no antenna rules, so this is expected to find nothing
+  repair_antennas -iterations 5 -ratio_margin 20
+
+  # fill before detailed routing, so the router sees every cell
+  filler_placement $::env(SMC_FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  write_db $::env(SMC_OUTPUT_ODB)
+} else {
+  detailed_route -output_drc $::env(SMC_REPORTS)/route_drc.rpt -output_maze $::env(SMC_REPORTS)/maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  check_antennas -report_file $::env(SMC_REPORTS)/antenna.rpt
+  write_db $::env(SMC_OUTPUT_ODB)
+}

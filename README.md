@@ -8,6 +8,7 @@ core through an SRAM FIFO, are expanded into 320-bit PRB rows and merged by read
 every symbol strobe releases a port mask with a one-symbol PA ramp guard. Configuration arrives in band and is
 read back on a status stream. The block is built flat in ASAP7 with eleven 128x64 two-port SRAMs.
 
+![placed layout](runs/layout.png)
 
 The design is **not signed off**. See [Status](#status).
 
