@@ -58,3 +58,8 @@ reason = "scan flops are swapped in after floorplan and chained after global pla
 patch = "tests/faults/late_config_valid.patch"
 command = "make compare-first COMPARE_TESTS=config"
 says = "outputs differ"
+
+[[allow]]
+what = "constant_output"
+names = ["mask_slot[1]", "mask_slot[2]", "mask_slot[3]", "mask_slot[4]", "mask_slot[5]", "sts_tdata[49]", "sts_tdata[50]", "sts_tdata[51]", "sts_tdata[52]", "sts_tdata[53]", "sts_tdata[54]", "sts_tdata[55]"]
+reason = "at 30 kHz a subframe holds slots 0 and 1 only, and the response status is 0 or 1; the interface keeps the O-RAN field widths"

@@ -8,21 +8,21 @@ core through an SRAM FIFO, are expanded into 320-bit PRB rows and merged by read
 every symbol strobe releases a port mask with a one-symbol PA ramp guard. Configuration arrives in band and is
 read back on a status stream. The block is built flat in ASAP7 with eleven 128x64 two-port SRAMs.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
 The design is **not signed off**. See [Status](#status).
 
 ## Targets and results
 
-Figures come from commit 74094a1 unless a row names another run. "Placement 4" is `runs/place_4.rst`, at the slow
-corner with the placement's wire estimate and ideal clocks. The SRAM has a typical-only Liberty, so figures that
+Figures come from commit fef944e (the routed block of `runs/route_1.rst`, judged in `runs/signoff_1.rst`) unless
+a row names another run. "Placement 4" is `runs/place_4.rst`. The SRAM has a typical-only Liberty, so figures that
 rest on it are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns), setup uncertainty 40 ps | WNS +255.2 ps, TNS 0 at SS (placed) | placement 4 |
-| MAC clock | 390.625 MHz (2.56 ns), setup uncertainty 75 ps | WNS +785.6 ps, TNS 0 at SS (placed) | placement 4 |
-| Hold at SS and FF | 10 ps uncertainty | not measured on a routed database | |
+| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +58.6 ps at SS, +156.3 at TT, +198.3 at FF | sign-off 1 (timing) |
+| Hold, functional mode | 10 ps uncertainty | +19.1 ps at SS, +5.7 ps at FF | sign-off 1 (timing) |
+| Shift mode | 100 MHz | hold met; the reset ports miss by 2.3 ns (open) | sign-off 1 (timing) |
 | Cells | about 48,000 (limit 96,000) | 40,581 at LANES = 5 (38,916 at LANES = 4) | `runs/synth_lanes.rst` |
 | SRAMs | eleven 128x64 two-port | 11 | `runs/synth_lanes.rst` |
 | Starting utilization | 54% | 54.00% (core 153.198 x 95.850 um) | placement 4 |
@@ -30,11 +30,13 @@ rest on it are estimates.
 | Merge rate | 112 cycles for a slot of eight 14-symbol sections | 112 (`bench_merge_cycles`) | sign-off bench |
 | Section to first row write | at most 9 cycles without contention | 8 (`LATENCY_MAX`, window run) | sign-off bench |
 | Scan chains | at most 600 flops, planned 560 | 16 chains, at most 355 flops | placement 4 |
-| SLVT share | at most 28% | 7.5% of cells (placed) | placement 4 |
-| Core skew, insertion delay | 80 ps, at most 350 ps | not measured | |
-| Idle power | at most 15% of full load | not measured | |
-| Static IR drop | 2% per rail | not measured | |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 set in the flow | placement 4 |
+| SLVT share | at most 28% | 7.3% of cells (3,184 of 43,763) | `make slvt-check` on the routed database |
+| Core skew, insertion delay | 80 ps, at most 350 ps | 73.8 ps, 316.6 ps at SS (register sinks, extracted) | `runs/route_1.rst` |
+| Idle power | at most 15% of full load | 58.7% (estimate on the clock-tree database, open) | `runs/idle_power_1.rst` |
+| Static IR drop | 2% per rail | not measured: the power run stopped (open) | sign-off 1 |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, none on M8 or M9 | `runs/route_1.rst` |
+| Routing, LVS | no marker, every pin on its net | routing, lvs, grid, macros, placement pass | sign-off 1 |
+| Slew | Liberty's 320 ps | 685 pins over at SS, worst 481 ps (open) | sign-off 1 (electrical) |
 | Coverage | 90% of lines and branches | 98.8% lines, 97.7% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | `runs/mutants_2.rst` |
 
@@ -46,13 +48,23 @@ Closed:
 - the RTL at full size, the reference model and the self-checking bench, whose twelve runs pass in sign-off
   (`signoff run signoff/smc.toml --only lock,design,bench,coverage`);
 - the cycle-for-cycle comparison with the first passing RTL, commit 5df4c45 (`make compare-first`);
-- the flow through placement with its CI checks, and the early sign-off run (SIGNOFF PARTIAL, nothing failed).
+- the flow through placement with its CI checks, and the early sign-off run (SIGNOFF PARTIAL, nothing failed);
+- the clock tree, routing (no router marker) and a streamed GDS (`make backend`);
+- in sign-off on the routed block: placement, macros, grid, routing, lvs, size, equiv, crossings, corners, sdc,
+  constrained, exceptions, and setup and hold in the functional mode at every corner;
+- the scan shift simulation through all sixteen chains of the routed netlist (`make scan-sim`), the four-state
+  check (`make xcheck`) and the SLVT share.
 
 Open:
 
 - mutants: 25 of 30 caught over all modules against 26 needed (`tb/pending`, `runs/mutants_2.rst`);
-- clock tree, routing, GDS and the full sign-off run, and with them hold, skew and insertion delay, IR drop, idle
-  power, DRC and LVS.
+- in sign-off on the routed block: parasitics (32 nets), electrical (slew, two scan inputs without a buffer),
+  slack in the shift mode (reset ports), clock slew at TT on the reset synchronizer, structure (constant outputs,
+  since listed), and power and IR drop, whose run stopped; each stands in `signoff/pending` with its figure;
+- DRC, the rtl check, gate-level simulation, the project group, and one whole `make signoff` run have not been
+  run to their end on this database;
+- idle power at 58.7% of full load against 15%;
+- the RTL is not frozen yet, and the late change (revision B) is not started.
 
 ## Layout of the repository
 
