@@ -5,8 +5,8 @@ The routed database of route 1 (``build/backend/6_final.odb`` and ``6_final.gds`
 by ``signoff run signoff/smc.toml`` in four runs side by side, one for each group of checks, since a single whole
 run would not have ended within the session: ``--only timing``, ``--only logic``, ``--only
 decks,placement,macros,grid,routing,antenna`` and ``--only power,ir``. The function group (gatesim, coverage,
-mutants), the project group and ``make signoff`` were not run on this database. The logic run's ``rtl`` check and
-the ``drc`` check had not ended when this record was written, and their results are not known.
+mutants), the project group and ``make signoff`` were not run on this database. The logic run's ``rtl`` check had
+not ended when this record was written, and its result is not known.
 
 Passed
 ------
@@ -18,6 +18,7 @@ Passed
    PASS  macros       7 of 7 items passed, 146 s
    PASS  lvs          7 of 7 items passed, 187 s
    PASS  routing      6 of 6 items passed, 536 s
+   PASS  drc          3 of 3 items passed, 1210 s
    PASS  size         2 of 2 items passed, 50 s
    PASS  equiv        6 of 6 items passed, 83 s
    PASS  crossings    7 of 7 items passed, 89 s

@@ -35,7 +35,7 @@ rest on it are estimates.
 | Idle power | at most 15% of full load | 58.7% (estimate on the clock-tree database, open) | `runs/idle_power_1.rst` |
 | Static IR drop | 2% per rail | not measured: the power run stopped (open) | sign-off 1 |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, none on M8 or M9 | `runs/route_1.rst` |
-| Routing, LVS | no marker, every pin on its net | routing, lvs, grid, macros, placement pass | sign-off 1 |
+| Routing, DRC, LVS | no marker, no rule broken, every pin on its net | routing, drc, lvs, grid, macros, placement pass | sign-off 1 |
 | Slew | Liberty's 320 ps | 685 pins over at SS, worst 481 ps (open) | sign-off 1 (electrical) |
 | Coverage | 90% of lines and branches | 98.8% lines, 97.7% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | `runs/mutants_2.rst` |
@@ -50,7 +50,7 @@ Closed:
 - the cycle-for-cycle comparison with the first passing RTL, commit 5df4c45 (`make compare-first`);
 - the flow through placement with its CI checks, and the early sign-off run (SIGNOFF PARTIAL, nothing failed);
 - the clock tree, routing (no router marker) and a streamed GDS (`make backend`);
-- in sign-off on the routed block: placement, macros, grid, routing, lvs, size, equiv, crossings, corners, sdc,
+- in sign-off on the routed block: placement, macros, grid, routing, drc, lvs, size, equiv, crossings, corners, sdc,
   constrained, exceptions, and setup and hold in the functional mode at every corner;
 - the scan shift simulation through all sixteen chains of the routed netlist (`make scan-sim`), the four-state
   check (`make xcheck`) and the SLVT share.
@@ -61,7 +61,7 @@ Open:
 - in sign-off on the routed block: parasitics (32 nets), electrical (slew, two scan inputs without a buffer),
   slack in the shift mode (reset ports), clock slew at TT on the reset synchronizer, structure (constant outputs,
   since listed), and power and IR drop, whose run stopped; each stands in `signoff/pending` with its figure;
-- DRC, the rtl check, gate-level simulation, the project group, and one whole `make signoff` run have not been
+- the rtl check, gate-level simulation, the project group, and one whole `make signoff` run have not been
   run to their end on this database;
 - idle power at 58.7% of full load against 15%;
 - the RTL is not frozen yet, and the late change (revision B) is not started.
