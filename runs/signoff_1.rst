@@ -27,6 +27,9 @@ Passed
    PASS  exceptions   3 of 3 items passed, 503 s
    PASS  sdc          23 of 23 items passed, 504 s
 
+The DRC deck ran on 36 of the die's 160 windows, drawn by sign-off, and left 27,182 markers in 19 rules that stock
+blocks also break unjudged. The SRAMs are black boxes taken as their LEF pins.
+
 In the functional mode, setup and hold are met at every corner with sign-off's own extraction:
 
 .. list-table::
