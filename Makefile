@@ -39,5 +39,19 @@ ci-flow: flow-ci
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# every result from a clean checkout: the flow to GDS, then the sign-off command and the project's own checks,
+# each run to its end; the status is a failure if any of them failed
+OWN_CHECKS := floorplan-check tree-report xcheck scan-sim slvt-check idle-power
+SIGNOFF_JOBS ?= 8
+
+signoff: backend
+	mkdir -p build/signoff
+	rm -f build/signoff/own_checks.txt
+	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) > build/signoff/run.log 2>&1 || status=1; \
+	  tail -40 build/signoff/run.log; \
+	  for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check ODB=$(BACKEND_DIR)/6_final.odb > build/signoff/$$check.log 2>&1; \
+	    then result=pass; else result=FAIL; status=1; fi; \
+	    echo "$$check $$result" | tee -a build/signoff/own_checks.txt; \
+	  done; \
+	  exit $$status

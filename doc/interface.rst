@@ -135,7 +135,7 @@ Ports
      - in
      - 1
      - test
-     - Scan shift enable. Held low in functional operation.
+     - Scan shift enable. Held low in functional operation. While it is high, ``core_rst_n`` and ``mac_rst_n`` must be held high.
    * - ``scan_in``
      - in
      - 16

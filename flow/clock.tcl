@@ -58,7 +58,7 @@ set scan_root [insert_buffer -net scan_en -buffer_cell BUFx12f_ASAP7_75t_L -buff
 [$block findInst [get_full_name $scan_root]] rename scan_en_root
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # unit clock gates, beside the root
@@ -80,6 +80,18 @@ foreach inst $unit_gates {
   incr column
 }
 utl::info FLW 941 "[llength $unit_gates] unit clock gates beside the root"
+
+# the core reset synchronizer sits by the south pin, away from every branch, where the tree reached it
+# through repair buffers with 98 ps of clock slew; beside the root it takes a short leaf, and the
+# synchronous reset fans out from the middle of the die
+set column 0
+foreach inst [$block getInsts] {
+  if {![string match u_core_reset.* [$inst getName]]} continue
+  $inst setLocation [expr {$root_x + (2 + $column) * 1200}] [expr {$root_y + 2 * $row_height}]
+  $inst setPlacementStatus PLACED
+  incr column
+}
+utl::info FLW 946 "$column core reset synchronizer flops beside the root"
 
 # SRAM clock gates leave the tree builder, which would otherwise pad their empty branches with delay
 # buffers to the latency of the register branches; each drives an SRAM clock pin of about 30 fF, on
@@ -166,7 +178,7 @@ source $::env(SMC_SDC)
 estimate_parasitics -placement
 report_stage "clock tree before repair"
 
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose

@@ -35,7 +35,7 @@ if {$::env(SMC_ROUTE_STEP) eq "global"} {
 
   # repair on the routed estimate, rerouting what it changed
   global_route -start_incremental
-  repair_design -verbose
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(SMC_REPORTS)/congestion_repair.rpt

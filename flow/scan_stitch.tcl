@@ -65,19 +65,38 @@ proc output_net {inst pin} {
   return $net
 }
 
-# the input port's net, past any port buffer
-proc scan_input_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+# the input port's net, past its port buffer; port buffering skips the scan inputs that the RTL leaves
+# unread, so those get a buffer here, at the pin
+proc scan_input_net {port index} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_port_$index"]
+    $bterm connect $net
+  }
   foreach iterm [$net getITerms] {
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
       return [output_net [$iterm getInst] Y]
     }
   }
-  return $net
+  set loads [$net getITerms]
+  set box [$bterm getBBox]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+  $inst setLocation [$box xMin] [expr {min([$box yMin], [[$block getCoreArea] yMax] - 2000)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$inst findITerm Y] connect $buffered
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  return $buffered
 }
 
 # the output port was tied low: its driver becomes a buffer fed by the chain's last flop
-proc drive_scan_output {port net} {
+proc drive_scan_output {port index net} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
   set driver [$port_net getFirstOutput]
@@ -85,7 +104,7 @@ proc drive_scan_output {port net} {
   if {[string match TIELO* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$port"]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm Y] connect $port_net
@@ -106,14 +125,14 @@ proc drive_scan_output {port net} {
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains {
-  set previous [scan_input_net "scan_in\[$index\]"]
+  set previous [scan_input_net "scan_in\[$index\]" $index]
   foreach inst $chain {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [output_net $inst QN]
   }
-  drive_scan_output "scan_out\[$index\]" $previous
+  drive_scan_output "scan_out\[$index\]" $index $previous
   puts $report "chain $index [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
   incr index
 }

@@ -7,6 +7,9 @@ set_clock_uncertainty -hold 10 [get_clocks {core_clk mac_clk}]
 # the scan enable is held high in shift, so every flop shifts and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+# the tester holds both resets released while it shifts, as the scan protocol requires
+set_case_analysis 1 [get_ports {core_rst_n mac_rst_n}]
+
 # on-chip variation; the SRAM has a typical view only and takes 10%
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -43,9 +46,6 @@ set_output_delay {*}$mac_outside -min 0 $mac_outputs
 set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# reset inputs are asynchronous and enter through synchronizers, so they are bounded like a crossing
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mac_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n mac_rst_n}] ;# asynchronous, no hold relation
 
 # Gray pointers and the flush handshake, each into the first stage of a two-flop synchronizer. The bound of
 # one core period less the skew keeps a sample of a Gray pointer to one step. It is taken from the whole
