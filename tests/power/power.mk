@@ -78,6 +78,7 @@ $(POWER_BIN): tests/power/trace.vlt $(POWER_DIR)/cells.v rtl/sim/fakeregfile_128
 $(POWER_DIR)/%.vcd: $(POWER_BIN) tests/cases/%.stim tests/cases/%.exp tests/power/pin_activity.tcl
 	rm -f $@ $@.partial $(POWER_DIR)/$*.nets.vcd
 	$(POWER_BIN) +cases=tests/cases +test=$* +period_ns=1.25 +errors=1000000 +dump=$(POWER_DIR)/$*.nets.vcd \
+	  $$(sed -n 's/^# power_window /+window_cycle=/p' tests/cases/$*.stim) \
 	  > $(POWER_DIR)/$*.log 2>&1 || { tail -20 $(POWER_DIR)/$*.log; exit 1; }
 	@grep -q '^SUMMARY $*:' $(POWER_DIR)/$*.log || { echo "idle-power: run $* did not finish"; exit 1; }
 	@unexpected=$$(grep '^BENCH FAIL' $(POWER_DIR)/$*.log | grep -v 'changed .* ns after the \(core\|MAC\) edge$$' \
