@@ -15,7 +15,7 @@ The design is **not signed off**. See [Status](#status).
 ## Targets and results
 
 Figures come from commit fef944e (the routed block of `runs/route_1.rst`, judged in `runs/signoff_1.rst`) unless
-a row names another run. "Placement 4" is `runs/place_4.rst`. The SRAM has a typical-only Liberty, so figures that
+a row names another run; the Status section gives the newer route 2. "Placement 4" is `runs/place_4.rst`. The SRAM has a typical-only Liberty, so figures that
 rest on it are estimates.
 
 | Target | Specification | Measured | Run |
@@ -42,29 +42,36 @@ rest on it are estimates.
 
 ## Status
 
-Closed:
+The RTL is frozen at the content of commit 5df4c45 (`rtl/` has not changed since); later RTL changes need a reason
+from a report, a review or a failing test. At the frozen RTL, synthesis gives 7,866.8 um2 of cells (Liberty), of
+which 3,089.8 um2 is the eleven SRAMs, and 54% gives a core of 153.198 x 95.850 um and a die of 155.358 x
+98.010 um.
 
-- the specification (`doc/interface.rst`), the plan (`doc/plan.rst`) and the review table (`doc/design_review.rst`);
-- the RTL at full size, the reference model and the self-checking bench, whose twelve runs pass in sign-off
-  (`signoff run signoff/smc.toml --only lock,design,bench,coverage`);
-- the cycle-for-cycle comparison with the first passing RTL, commit 5df4c45 (`make compare-first`);
-- the flow through placement with its CI checks, and the early sign-off run (SIGNOFF PARTIAL, nothing failed);
-- the clock tree, routing (no router marker) and a streamed GDS (`make backend`);
-- in sign-off on the routed block: placement, macros, grid, routing, drc, lvs, size, equiv, crossings, corners, sdc,
-  constrained, exceptions, and setup and hold in the functional mode at every corner;
-- the scan shift simulation through all sixteen chains of the routed netlist (`make scan-sim`), the four-state
-  check (`make xcheck`) and the SLVT share.
+The newest figures come from `make signoff` on a clean checkout (route 2, `runs/route_2.rst`, flow stages at
+commit 5fea461, final views and sign-off at 6e2e22c): setup +33.2 ps at SS and +178.5 ps at FF, hold +21.1 and
++4.8 ps (flow extraction), register skew 74.3 ps and insertion 321.4 ps at SS. The sign-off run of that
+checkout (sign-off 2) had not ended when this was written; its first groups gave:
 
-Open:
+- passed: lock, placement, grid, size, structure, macros, design, equiv, corners, and every slack item but the
+  stale pending row (the shift-mode reset timing now passes), parasitics (the 32 partial nets are gone) and the
+  scan port buffers;
+- failed: slew, 110 pins over 320 ps at SS (was 685), worst 503 ps;
+- not yet seen: timing groups after corners, decks, power and IR drop, the function group and the project's own
+  checks.
 
-- mutants: 25 of 30 caught over all modules against 26 needed (`tb/pending`, `runs/mutants_2.rst`);
-- in sign-off on the routed block: parasitics (32 nets), electrical (slew, two scan inputs without a buffer),
-  slack in the shift mode (reset ports), clock slew at TT on the reset synchronizer, structure (constant outputs,
-  since listed), and power and IR drop, whose run stopped; each stands in `signoff/pending` with its figure;
-- the rtl check, gate-level simulation, the project group, and one whole `make signoff` run have not been
-  run to their end on this database;
-- idle power at 58.7% of full load against 15%;
-- the RTL is not frozen yet, and the late change (revision B) is not started.
+Open, each in `signoff/pending` with its figure:
+
+- slew on long forwarding nets; the post-route repair stage broke the routed database (`runs/route_2.rst`);
+- clock slew at TT on the core reset synchronizer, power and IR drop: not yet re-judged on route 2;
+- idle power (58.7% of a light workload in `runs/idle_power_1.rst`); the workload run now holds six slots at a
+  sustained 74% merge duty and the power window starts there, but the new ratio was not measured. On the clock
+  tree database, 0.617 of the 0.989 mW idle figure is the ungated trunk, mostly 38 latency-balancing buffers that
+  the tree builder makes from the root buffer cell (BUFx16f). A BUFx8 root cut the trunk to 0.429 mW with setup
+  kept (+0.4 ps at the tree), and was not yet carried through routing. All gates beside the root raised insertion
+  to 417 ps and was dropped;
+- mutants, 25 of 30 (26 needed); the survivors are argued untestable by legal stimulus, which is not a proof.
+
+The design is **not signed off**, and revision B is not started.
 
 ## Layout of the repository
 
