@@ -111,8 +111,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 942 "[llength $sram_gates] SRAM clock gates held out of the tree"
 
-# tree
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+# tree; the builder makes its latency-balancing buffers of the root cell, and these run ungated
+# at 800 MHz, so the root cell is a BUFx8: a BUFx16f root gave 0.617 mW of ungated trunk in idle
+# and a BUFx8 0.429 mW with setup unchanged at the tree (runs/idle_power_2.rst)
+clock_tree_synthesis -root_buf BUFx8_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
 # root buffer of the register tree to the band centre, fed from the south clock pin

@@ -37,6 +37,9 @@ if {$::env(SMC_ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+  # the timing repair's rebuffering and resizing make nets and loads that the design repair above
+  # never saw; route 2 ended with 110 slew misses at SS after routing (runs/route_2.rst)
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(SMC_REPORTS)/congestion_repair.rpt
   estimate_parasitics -global_routing
