@@ -108,3 +108,12 @@ and SRAMs by their LEF sizes.
      - 0 markers, 0 antenna
      - 8,958
      - route_1
+   * - route 2, clean checkout
+     - routed, extracted, GDS streamed; post-route repair broke the database and was dropped
+     - +33.2 / +178.5
+     - 0
+     - +21.1 / +4.8
+     - 0
+     - 0 markers, 0 antenna
+     - 8,992
+     - route_2
