@@ -510,8 +510,9 @@ module smc_tb;
       core_high_mac_edges = 0;
   end
 
-  // outputs change only after a rising edge of their clock
-  always @(mask_valid or mask_ports or mask_symbol or mask_slot or sts_tdata or sts_tvalid or sts_tlast or scan_out) begin
+  // outputs change only after a rising edge of their clock; scan_out is not specified outside scan shift, and in
+  // a netlist the MAC chain's output follows its last flop at MAC edges
+  always @(mask_valid or mask_ports or mask_symbol or mask_slot or sts_tdata or sts_tvalid or sts_tlast) begin
     if ($realtime > 0.0 && $realtime != core_edge_time)
       fail($sformatf("a core clock output changed %0.3f ns after the core edge", $realtime - core_edge_time));
   end
@@ -630,7 +631,7 @@ module smc_tb;
       core_quiet = 0;
     core_known = core_rst_n && core_high_edges >= KnownEdges;
 
-    if (core_known && $isunknown({mask_valid, mask_ports, mask_symbol, mask_slot, sts_tdata, sts_tvalid, sts_tlast, scan_out}))
+    if (core_known && $isunknown({mask_valid, mask_ports, mask_symbol, mask_slot, sts_tdata, sts_tvalid, sts_tlast}))
       fail("unknown value on a core clock output after reset");
 
     // reset values

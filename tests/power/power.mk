@@ -73,8 +73,8 @@ $(POWER_BIN): tests/power/trace.vlt $(POWER_DIR)/cells.v rtl/sim/fakeregfile_128
 	  --timescale 1ns/1ps --top-module smc_power_tb -j $(POWER_THREADS) -Mdir $(POWER_DIR)/obj $^ \
 	  > $(POWER_DIR)/build.log 2>&1 || { tail -40 $(POWER_DIR)/build.log; exit 1; }
 
-# The models' flops switch 10 ps after the clock and the netlist drives scan_out from the chain ends, so the
-# bench's check that outputs change only at their clock edge fails by design here. Every other check must hold.
+# The models' flops switch 10 ps after the clock, so the bench's check that outputs change only at their clock
+# edge fails by design here. Every other check must hold.
 $(POWER_DIR)/%.vcd: $(POWER_BIN) tests/cases/%.stim tests/cases/%.exp tests/power/pin_activity.tcl
 	rm -f $@ $@.partial $(POWER_DIR)/$*.nets.vcd
 	$(POWER_BIN) +cases=tests/cases +test=$* +period_ns=1.25 +errors=1000000 +dump=$(POWER_DIR)/$*.nets.vcd \
