@@ -43,11 +43,12 @@ early:
 # each run to its end; the status is a failure if any of them failed
 OWN_CHECKS := floorplan-check tree-report xcheck scan-sim slvt-check idle-power
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff: backend
 	mkdir -p build/signoff
 	rm -f build/signoff/own_checks.txt
-	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) > build/signoff/run.log 2>&1 || status=1; \
+	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1 || status=1; \
 	  tail -40 build/signoff/run.log; \
 	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check ODB=$(BACKEND_DIR)/6_final.odb > build/signoff/$$check.log 2>&1; \

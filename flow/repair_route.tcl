@@ -10,13 +10,6 @@ proc report_stage {stage} {
   }
 }
 
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(SMC_RCX_RULES)
-  write_spef $::env(SMC_REPORTS)/$name.spef
-  read_spef -corner slow $::env(SMC_REPORTS)/$name.spef
-  read_spef -corner fast $::env(SMC_REPORTS)/$name.spef
-}
-
 # slow and fast corners
 define_corners slow fast
 foreach lib $::env(SMC_SLOW_LIBS) {
@@ -32,56 +25,145 @@ source $::env(SMC_PLATFORM)/setRC.tcl
 set_dont_use $::env(SMC_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# extracted routing of the detailed router
-define_process_corner -ext_model_index 0 X
-extract 5_3_before
+# the routed database's extraction comes from a session of its own: extracting here rewrote the wires,
+# and the router then found over 650,000 markers on the unchanged nets
+if {$::env(SMC_REPAIR_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(SMC_RCX_RULES)
+  write_spef $::env(SMC_SPEF)
+  exit
+}
+read_spef -corner slow $::env(SMC_SPEF)
+read_spef -corner fast $::env(SMC_SPEF)
 report_stage "detailed route"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(SMC_REPORTS)/5_3_before_drv.rpt
 
-# where each cell stood, to find the nets whose pins the repair moves
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# each net's pins, with the place and cell of each, to find the nets that the repair changes
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
 }
 
-# slew and capacitance by the extracted wires; the margin covers the sign-off extraction's spread
+set block [ord::get_db_block]
+set before [net_pins $block]
+
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
-detailed_placement
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# a register clock pin that the tree builder hung on a leaf buffer far from it gets a buffer of its own
+# beside it, fed from the leaf buffer's input, and clock gates keep their planned place; route 3's core
+# reset synchronizer, placed beside the clock root, hung on a leaf 90 um away with 76 ps of clock slew at TT
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set far_limit [expr {int($::env(SMC_CLOCK_SINK_REACH_UM) * $dbu)}]
+set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sink_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set leaf [$driver getInst]
+  set feed [[$leaf findITerm A] getNet]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
+      lappend far $iterm
     }
   }
+  if {[llength $far] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "clkbuf_sink_$sink_buffers"
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set sink_net [odb::dbNet_create $block "clknet_sink_$sink_buffers"]
+  $sink_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $sink_net
+  foreach iterm $far {
+    utl::info FLW 962 "[[$iterm getInst] getName]/CLK from [$net getName] to $name"
+    $iterm disconnect
+    $iterm connect $sink_net
+  }
+  incr sink_buffers
 }
-foreach net [dict values $touched] {
+global_connect
+utl::info FLW 963 "$sink_buffers clock buffers beside far register clock pins"
+
+# slew and capacitance by the extracted wires; buffer removal, cloning and pin swaps are left out, so
+# the port buffers stay and every changed net has a new or resized cell on it
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -repair_tns 100 -skip_buffer_removal \
+  -skip_gate_cloning -skip_pin_swap -verbose
+
+# only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# the wires of every net whose pins changed are taken up and routed again
+set after [net_pins $block]
+set rerouted 0
+dict for {name terms} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+  set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr rerouted
 }
-utl::info FLW 960 "[dict size $touched] nets rerouted after the repair"
+utl::info FLW 960 "$rerouted nets rerouted after the repair"
 global_route -end_incremental -congestion_report_file $::env(SMC_REPORTS)/congestion_repair_route.rpt
 
-if {[dict size $touched] > 0} {
+# the router needs a guide on every net with more than one pin
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 961 "$unguided nets have no route guide after the incremental global route"
+}
+
+if {$rerouted > 0} {
   detailed_route -output_drc $::env(SMC_REPORTS)/repair_route_drc.rpt -verbose 1
 }
 filler_placement $::env(SMC_FILL_CELLS)
 check_placement -verbose
 global_connect
 
-extract 5_3_after
-report_stage "detailed route after repair"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(SMC_REPORTS)/5_3_after_drv.rpt
 report_design_area
 write_db $::env(SMC_OUTPUT_ODB)
