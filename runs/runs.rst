@@ -117,3 +117,21 @@ and SRAMs by their LEF sizes.
      - 0 markers, 0 antenna
      - 8,992
      - route_2
+   * - route 3, clean checkout, BUFx8 tree root
+     - routed, extracted, GDS streamed, signed off with misses (sign-off 3a)
+     - +32.3 / +173.8
+     - 0
+     - +20.5 / +1.4
+     - 0
+     - 0 markers, 0 antenna
+     - 8,902
+     - route_3
+   * - post-route repair on a copy of route 3
+     - repair and incremental route
+     - see record
+     - see record
+     - see record
+     - 0
+     - 860 markers after the first pass
+     - see record
+     - route_3
