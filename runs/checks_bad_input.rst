@@ -44,3 +44,22 @@ the log scan that ``flow-check`` applies after it found the pattern::
 
 and ``flow-check`` fails on such a line. This is why the target scans the log rather than trusting the session's
 exit status.
+
+Scan shift simulation on broken chains
+--------------------------------------
+
+``tests/scan/scan_sim.sh`` was run twice on copies of the netlist that ``make scan-sim`` wrote from route 3's
+final database (before the post-route repair), each with one chain broken by hand in the copy. With the scan
+input of the middle flop of the netlist tied low, the chain trace stopped and the check failed::
+
+   scan trace: chain 2 after 193 flops reaches net '1'b0' driven by nothing
+
+With the scan enable of ``u_expand.decode_low_q[0][24]`` tied low, so that the chain still traces but that flop
+captures its functional input in shift, the simulation found the wrong bits at the chain's output::
+
+   SCAN chain 3: 355 flops, 200 bits checked, 94 wrong
+   SCAN FAIL: 94 wrong bits
+   scan-sim: FAIL (exit 0, log /tmp/scanbad_run2/scan.log)
+
+On the netlist as written, every chain passed (``SCAN PASS``). The "exit 0" is the simulator's own status. The
+script fails unless the log's last line is ``SCAN PASS``.
