@@ -53,7 +53,7 @@ $(BACKEND_DIR)/5_3_repair.odb: $(BACKEND_DIR)/5_route.odb flow/repair_route.tcl
 	$(call backend_openroad,repair_route.tcl,5_3_extract,SMC_INPUT_ODB=$< SMC_REPAIR_STEP=extract \
 	  SMC_SPEF=$(BACKEND_DIR)/5_route.spef SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
 	$(call backend_openroad,repair_route.tcl,5_3_repair,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_REPAIR_STEP=repair \
-	  SMC_CLOCK_SINK_REACH_UM=60 SMC_SPEF=$(BACKEND_DIR)/5_route.spef SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
+	  SMC_CLOCK_SINK_REACH_UM=60 SMC_REROUTE_MARGIN_UM=1 SMC_SPEF=$(BACKEND_DIR)/5_route.spef SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
 final: $(BACKEND_DIR)/6_final.odb
 

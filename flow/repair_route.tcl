@@ -59,6 +59,10 @@ proc net_pins {block} {
 
 set block [ord::get_db_block]
 set before [net_pins $block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
 
 remove_fillers
 global_route -start_incremental
@@ -131,11 +135,41 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# the wires of every net whose pins changed are taken up and routed again
+# the wires of every net whose pins changed are taken up and routed again, and so are those of every
+# cell beside a new or changed cell, whose vias the new pins may short; without these the router kept
+# about 20 shorts and spacing markers on the first metals through its last passes
 set after [net_pins $block]
-set rerouted 0
+set changed {}
 dict for {name terms} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+  dict set changed $name 1
+}
+set margin [expr {int($::env(SMC_REROUTE_MARGIN_UM) * $dbu)}]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+    break
+  }
+}
+set rerouted 0
+foreach name [dict keys $changed] {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
