@@ -129,14 +129,32 @@ holds every unchanged cell in place during legalization. With that, the same rep
 
    [INFO DRT-0199]   Number of violations = 860.
 
-in the first iteration instead of a runaway.
+in the first iteration instead of a runaway. The run did not reach an end, though: over the next 24 passes the count
+fell to 22 and then wandered between 22 and 45, and the run was stopped.
 
 The stage also gives a register clock pin that the tree hung on a leaf buffer more than 60 um away a BUFx4 of its
 own beside it, fed from the leaf buffer's input. On this database that takes the two reset synchronizer flops and
 nothing else (at 40 um it also took SRAM clock gates and four other flops, and clock gates are now left out).
 
-Next
-----
+A second run (commit 6a903f7, in the route 3 checkout) also rerouted the nets of every cell within 1 um of a new
+or changed cell, on the guess that the new pins shorted old vias, which made 1,064 rerouted nets. Its marker count
+by pass was::
 
-Route 3b is the same checkout at commit 8a0c11a, which runs the repair stage ahead of the final stage; its sign-off
-is ``runs/signoff_3.rst``.
+   6467 1370 1173 139 47 29 28 28 23 23 ... 24 24 22 22 21 21
+
+and after 60 passes 21 remained::
+
+   Viol/Layer          M1     M2     M3     M4
+   Metal Spacing        1      0      0      0
+   Short                7      5      4      4
+
+The guess was wrong, or not the whole cause. The run was stopped before the router wrote its marker report, so the
+nets of these shorts are not known. The final stage therefore still reads the detailed route itself (commit
+594b184), and the slew and clock slew misses stand. The next step is to stop the router after about 10 passes,
+read the markers' nets from the database, and destroy and reroute those.
+
+Sign-off 3b
+-----------
+
+The full sign-off run was repeated on the same final database with the bench of commit e09e699, and with
+``--record`` to write ``runs/signoff.csv``. Its result is ``runs/signoff_3.rst``.

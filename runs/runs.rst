@@ -132,6 +132,15 @@ and SRAMs by their LEF sizes.
      - see record
      - see record
      - 0
-     - 860 markers after the first pass
+     - 860 markers after the first pass, 22 to 45 from the seventh on; stopped after 25 passes
+     - see record
+     - route_3
+   * - post-route repair with neighbours rerouted, route 3 checkout
+     - repair and incremental route
+     - see record
+     - see record
+     - see record
+     - 0
+     - 21 markers after 60 passes; stopped
      - see record
      - route_3

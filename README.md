@@ -14,31 +14,32 @@ The design is **not signed off**. See [Status](#status).
 
 ## Targets and results
 
-Figures come from commit fef944e (the routed block of `runs/route_1.rst`, judged in `runs/signoff_1.rst`) unless
-a row names another run; the Status section gives the newer route 2. "Placement 4" is `runs/place_4.rst`. The SRAM has a typical-only Liberty, so figures that
-rest on it are estimates.
+Figures come from route 3 (`runs/route_3.rst`): `make signoff` on a clean checkout of commit e76f214, whose
+sign-off was repeated with the bench of commit e09e699 (`runs/signoff_3.rst`), unless a row names another run.
+The SRAM has a typical-only Liberty, so figures that rest on it are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +58.6 ps at SS, +156.3 at TT, +198.3 at FF | sign-off 1 (timing) |
-| Hold, functional mode | 10 ps uncertainty | +19.1 ps at SS, +5.7 ps at FF | sign-off 1 (timing) |
-| Shift mode | 100 MHz | hold met; the reset ports miss by 2.3 ns (open) | sign-off 1 (timing) |
-| Cells | about 48,000 (limit 96,000) | 40,581 at LANES = 5 (38,916 at LANES = 4) | `runs/synth_lanes.rst` |
-| SRAMs | eleven 128x64 two-port | 11 | `runs/synth_lanes.rst` |
-| Starting utilization | 54% | 54.00% (core 153.198 x 95.850 um) | placement 4 |
-| Aspect ratio | 1.6:1 | 1.598:1 (die 155.358 x 98.010 um) | placement 4 |
+| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +27.5 ps worst over modes and corners (flow: +32.3 ps at SS, +173.8 at FF) | sign-off 3 (slack) |
+| Hold | 10 ps uncertainty | +1.4 ps worst, at FF (flow: +20.5 ps at SS) | sign-off 3 (slack) |
+| Shift mode | 100 MHz | met, resets held released | sign-off 3 (slack) |
+| Cells | about 48,000 (limit 96,000) | 40,570 synthesized at LANES = 5 | sign-off 3 (size) |
+| SRAMs | eleven 128x64 two-port | 11 | sign-off 3 (macros) |
+| Starting utilization | 54% | 54.00% (core 153.198 x 95.850 um); 61% after routing | `runs/place_4.rst`, route 3 |
+| Aspect ratio | 1.6:1 | 1.598:1 (die 155.358 x 98.010 um) | `runs/place_4.rst` |
 | Merge rate | 112 cycles for a slot of eight 14-symbol sections | 112 (`bench_merge_cycles`) | sign-off bench |
 | Section to first row write | at most 9 cycles without contention | 8 (`LATENCY_MAX`, window run) | sign-off bench |
-| Scan chains | at most 600 flops, planned 560 | 16 chains, at most 355 flops | placement 4 |
-| SLVT share | at most 28% | 7.3% of cells (3,184 of 43,763) | `make slvt-check` on the routed database |
-| Core skew, insertion delay | 80 ps, at most 350 ps | 73.8 ps, 316.6 ps at SS (register sinks, extracted) | `runs/route_1.rst` |
-| Idle power | at most 15% of full load | 58.7% (estimate on the clock-tree database, open) | `runs/idle_power_1.rst` |
-| Static IR drop | 2% per rail | not measured: the power run stopped (open) | sign-off 1 |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, none on M8 or M9 | `runs/route_1.rst` |
-| Routing, DRC, LVS | no marker, no class of error beyond a stock block's, every pin on its net | routing, drc (36 of 160 windows), lvs, grid, macros, placement pass | sign-off 1 |
-| Slew | Liberty's 320 ps | 685 pins over at SS, worst 481 ps (open) | sign-off 1 (electrical) |
-| Coverage | 90% of lines and branches | 98.8% lines, 97.7% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | `runs/mutants_2.rst` |
+| Scan chains | at most 600 flops, planned 560 | 16 chains, at most 355 flops; every chain flushed | `make scan-sim`, route 3 |
+| SLVT share | at most 28% | 7.3% of cells (3,206 of 43,744) | `make slvt-check`, route 3 |
+| Core skew, insertion delay | 80 ps, at most 350 ps | 79.7 ps, 344.8 ps at SS (register sinks, extracted) | `make tree-report`, route 3 |
+| Idle power | at most 15% of full load | 18.55% (0.755 of 4.071 mW), open | `runs/idle_power_2.rst` |
+| Static IR drop | 2% per rail | 0.93% VDD, 0.92% VSS | sign-off 3 (ir) |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, none on M8 or M9 | route 3 |
+| Routing, DRC, LVS | no marker, no class of error beyond a stock block's, every pin on its net | routing, drc (36 of 160 windows), lvs, grid, macros, placement pass | sign-off 3 |
+| Slew | Liberty's 320 ps | 141 pins over at SS, worst 526 ps (open) | sign-off 3 (electrical) |
+| Clock slew | 60 ps at TT | 76 ps on 2 of 5,623 clock pins (open) | sign-off 3 (clocks) |
+| Coverage | 90% of lines and branches | passed (sign-off coverage) | sign-off 3 |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20), open | `runs/mutants_3.rst` |
 
 ## Status
 
@@ -47,31 +48,30 @@ from a report, a review or a failing test. At the frozen RTL, synthesis gives 7,
 which 3,089.8 um2 is the eleven SRAMs, and 54% gives a core of 153.198 x 95.850 um and a die of 155.358 x
 98.010 um.
 
-The newest figures come from `make signoff` on a clean checkout (route 2, `runs/route_2.rst`, flow stages at
-commit 5fea461, final views and sign-off at 6e2e22c): setup +33.2 ps at SS and +178.5 ps at FF, hold +21.1 and
-+4.8 ps (flow extraction), register skew 74.3 ps and insertion 321.4 ps at SS. The sign-off run of that
-checkout (sign-off 2) had not ended when this was written; its first groups gave:
+`make signoff` rebuilds every stage from a clean checkout and runs sign-off and the project's own checks. Its last
+run (route 3) is described in `runs/route_3.rst` and `runs/signoff_3.rst`.
 
-- passed: lock, placement, grid, size, structure, macros, design, equiv, corners, and every slack item but the
-  stale pending row (the shift-mode reset timing now passes), parasitics (the 32 partial nets are gone) and the
-  scan port buffers;
-- failed: slew, 110 pins over 320 ps at SS (was 685), worst 503 ps;
-- not yet seen: timing groups after corners, decks, power and IR drop, the function group and the project's own
-  checks.
+Closed: lock, placement, grid, size, structure, design, crossings, macros, parasitics, equivalence, slack in both
+modes at every corner, corners, LVS, routing, constraints, exceptions, SDC, bench, coverage, DRC, gate-level
+simulation of both netlists, power and IR drop, RTL comparison, goals and faults; of the own checks, floorplan,
+tree report, four-state simulation, scan shift simulation and SLVT share.
 
 Open, each in `signoff/pending` with its figure:
 
-- slew on long forwarding nets; the post-route repair stage broke the routed database (`runs/route_2.rst`);
-- clock slew at TT on the core reset synchronizer, power and IR drop: not yet re-judged on route 2;
-- idle power (58.7% of a light workload in `runs/idle_power_1.rst`); the workload run now holds six slots at a
-  sustained 74% merge duty and the power window starts there, but the new ratio was not measured. On the clock
-  tree database, 0.617 of the 0.989 mW idle figure is the ungated trunk, mostly 38 latency-balancing buffers that
-  the tree builder makes from the root buffer cell (BUFx16f). A BUFx8 root cut the trunk to 0.429 mW with setup
-  kept (+0.4 ps at the tree), and was not yet carried through routing. All gates beside the root raised insertion
-  to 417 ps and was dropped;
-- mutants, 25 of 30 (26 needed); the survivors are argued untestable by legal stimulus, which is not a proof.
+- slew, 141 pins over 320 ps at SS on nets that placement buffering made, which the global-route estimate kept
+  under its margin. The post-route repair stage (`make route-repair`) fixes them and the clock slew below, but its
+  incremental route still held 21 shorts after 60 passes, so the final stage does not take it;
+- clock slew on the two flops of the core reset synchronizer, which the tree builder hung on leaf buffers 90 um
+  away;
+- idle power at 18.55% of the sustained workload against 15%. Most of the idle figure is the ungated top of the
+  core tree and the latency buffers above the clock gates; three changes to the tree missed
+  (`runs/idle_power_2.rst`);
+- mutants, 25 of 30 (26 needed); the five survivors are argued unobservable (`runs/mutants_3.rst`), which is not a
+  proof.
 
-The design is **not signed off**, and revision B is not started.
+The skew and insertion figures meet their limits by 0.3 and 5.2 ps at SS, and hold at FF by 1.4 ps. The unit clock
+gates are not beside the root as the plan states, because the tree builder moves them towards their sinks. The
+design is **not signed off**, and revision B is not started.
 
 ## Layout of the repository
 
@@ -106,4 +106,6 @@ with the ASAP7 platform (`$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout and
 | `make compare-first` | Every output of every bench run, cycle for cycle, against the first passing RTL |
 | `make xcheck`, `make scan-sim`, `make slvt-check` | The project's own checks |
 | `make place`, `make backend` | The flow to placement, and on to the routed GDS |
-| `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks |
+| `make signoff` | Every stage from a clean checkout to GDS, then the full sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
+| `make route-repair` | The post-route repair of slew, capacitance and far clock sinks on the routed database, outside the chain |
+| `make idle-power`, `make tree-report` | Idle against workload power, and skew and insertion delay, on the final database |
