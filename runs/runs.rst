@@ -118,7 +118,7 @@ and SRAMs by their LEF sizes.
      - 8,992
      - route_2
    * - route 3, clean checkout, BUFx8 tree root
-     - routed, extracted, GDS streamed, signed off with misses (sign-off 3a)
+     - routed, extracted, GDS streamed; sign-off OPEN (slew, clock slew, mutants)
      - +32.3 / +173.8
      - 0
      - +20.5 / +1.4

@@ -49,7 +49,9 @@ which 3,089.8 um2 is the eleven SRAMs, and 54% gives a core of 153.198 x 95.850 
 98.010 um.
 
 `make signoff` rebuilds every stage from a clean checkout and runs sign-off and the project's own checks. Its last
-run (route 3) is described in `runs/route_3.rst` and `runs/signoff_3.rst`.
+run (route 3) is described in `runs/route_3.rst` and `runs/signoff_3.rst`: sign-off gave `SIGNOFF OPEN` (26 checks
+passed; open: mutants, clocks, electrical), and of the project's own checks only idle power failed. Its figures
+are in `runs/signoff.csv`.
 
 Closed: lock, placement, grid, size, structure, design, crossings, macros, parasitics, equivalence, slack in both
 modes at every corner, corners, LVS, routing, constraints, exceptions, SDC, bench, coverage, DRC, gate-level
