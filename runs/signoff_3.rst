@@ -89,7 +89,9 @@ simulation (16 chains) and SLVT share (7.3%) passed::
    scan-sim pass
    slvt-check pass
 
-Idle power fails at 18.55% against 15% (``runs/idle_power_2.rst``).
+Idle power failed, with the same figures as in ``runs/idle_power_2.rst``::
+
+   idle-power: idle 0.755 mW over workload 4.071 mW is 18.55%, limit 15%: FAIL
 
 Not run
 -------
