@@ -720,7 +720,9 @@ reaches the grid's read port.
 
 A row is issued in the cycle in which it leaves the row interface for the grid. A merged row presents its read
 address and enable to its slot set's grid SRAM in that cycle and is written two cycles later, as in revision A. A
-dropped row makes no access.
+dropped row reads the grid in the same way, but nothing is written or counted for it but ``LATE_ROWS_DROPPED``: the
+drop is decided by the issue register after the read, so that the merge rule's compare ends at register inputs and
+not at the read clock gates. The read is not visible at the ports.
 
 Compile point
 ~~~~~~~~~~~~~
@@ -758,8 +760,8 @@ whose clear stands in for the pass, until the next hand-off).
      - An ordinary row update. It ORs into row {h mod 2, eAxC, s}, counts in ``ROW_UPDATES`` and its PRBs already
        set count in ``CONFLICT_PRBS``. Updates of the same row one or two cycles apart see each other.
    * - dropped
-     - No grid access. It counts one in ``LATE_ROWS_DROPPED`` and nothing in ``ROW_UPDATES`` or
-       ``CONFLICT_PRBS``.
+     - No grid write (its read is discarded). It counts one in ``LATE_ROWS_DROPPED`` and nothing in
+       ``ROW_UPDATES`` or ``CONFLICT_PRBS``.
 
 A merged row is written at least 16 cycles before the pass reads it, so its activity is in the activity table of
 slot h and in every mask that uses symbol s of slot h.

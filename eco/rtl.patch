@@ -309,25 +309,25 @@
    always_ff @(posedge unit_clk) begin
      if (reset) begin
        accepted_q <= 1'b0;
-@@ -202,12 +214,27 @@
+@@ -202,6 +214,14 @@
    assign take = row_valid & row_ready;
    assign row_key = {row_set, row_eaxc, row_symbol};
  
--  assign read_enable[0] = (take & ~row_set) | builder_here[0];
--  assign read_enable[1] = (take & row_set) | builder_here[1];
 +  // late rows merge only into the set under a running pass, and only in symbols still open
 +  assign row_drop = row_late & (~pass_active | (row_set != compile_set)
 +                               | ({1'b0, row_symbol} < {1'b0, compile_point} + 5'd2));
 +  assign row_merge = take & ~row_drop;
 +
-+  assign read_enable[0] = (row_merge & ~row_set) | builder_here[0];
-+  assign read_enable[1] = (row_merge & row_set) | builder_here[1];
++  // A late row reads the grid and enters the lanes as any row does, and its drop takes effect at the issue
++  // registers that follow the read: nothing is written or counted for it, and the drop test ends at register
++  // inputs, never at the read or lane clock gates.
+   assign read_enable[0] = (take & ~row_set) | builder_here[0];
+   assign read_enable[1] = (take & row_set) | builder_here[1];
    assign read_address_0 = builder_here[0] ? builder_read_address : row_key[6:0];
-   assign read_address_1 = builder_here[1] ? builder_read_address : row_key[6:0];
+@@ -209,6 +229,16 @@
    assign lane_builder_read = builder_here;
--  assign merge_take = take;
-+  assign merge_take = row_merge;
-+
+   assign merge_take = take;
+ 
 +  always_ff @(posedge unit_clk) begin
 +    if (reset) begin
 +      dropped_q <= 1'b0;
@@ -337,10 +337,11 @@
 +  end
 +
 +  assign ev_row_dropped = dropped_q;
- 
++
    // forwarding compare, one cycle early
    assign hit_previous = read_valid_q & (row_key == {read_set_q, read_address_q});
-@@ -225,16 +252,19 @@
+   assign hit_second = merge_valid_q & (row_key == {merge_set_q, merge_address_q});
+@@ -225,16 +255,19 @@
        read_address_q <= '0;
        read_first_q <= 1'b0;
        read_age_q <= '0;
@@ -361,7 +362,7 @@
        if (take) begin
          read_set_q <= row_set;
          read_address_q <= row_key[6:0];
-@@ -242,6 +272,7 @@
+@@ -242,6 +275,7 @@
          read_age_q <= row_age;
        end
        merge_valid_q <= read_valid_q;
@@ -369,7 +370,7 @@
        if (read_valid_q) begin
          merge_set_q <= read_set_q;
          merge_address_q <= read_address_q;
-@@ -277,8 +308,11 @@
+@@ -277,8 +311,11 @@
  
    assign lane_enable = row_valid | builder_read | read_valid_q | merge_valid_q | write_valid_q | builder_pending_q | (|write_enable_q);
  
@@ -383,7 +384,7 @@
  
    // events of the write edge
    always_ff @(posedge unit_clk) begin
-@@ -288,8 +322,9 @@
+@@ -288,8 +325,9 @@
        latency_valid_q <= 1'b0;
        latency_q <= '0;
      end else begin
@@ -395,7 +396,7 @@
        row_update_q <= merge_valid_q;
        latency_valid_q <= merge_valid_q & merge_first_q;
        if (merge_valid_q & merge_first_q) begin
-@@ -323,12 +358,9 @@
+@@ -323,12 +361,9 @@
  
    // rows and counter events still on their way to the registers
    assign pending = accepted_q | late_q | early_q | stopped_q

@@ -1245,12 +1245,16 @@ def run_late_drop():
                     'late, symbol %d while the compile point is symbol %d: dropped, and a read right behind'
                     % (point + 1, point))
         case.read(late_cycle(timeline, slot, lead, point), model.ADDRESS_RESERVED)
+    # a dropped row over bits already in the grid: neither merged nor counted as a conflict
+    case.cplane(late_cycle(timeline, slot, lead, 4), DEFAULT_IDS[0], slot, 4, [plain(10, 20, 1)],
+                'late, symbol 4 of eAxC 0 over its on-time row while the compile point is symbol 4: dropped, '
+                'no conflict')
     case.cplane(handoff + 240, DEFAULT_IDS[6], slot, 2, [plain(60, 10, 12)],
                 'late, symbols 2 to 13 after the last read of the pass: all dropped')
     case.read(handoff + 240, model.ADDRESS_RESERVED, 'right behind it, after its rows are counted')
     case.cplane(handoff + 300, DEFAULT_IDS[7], slot - 1, 4, [plain(0, 10, 3)],
                 'slot before the last handed off: dropped whole, no row counted')
-    case.reads(timeline.at(slot - 1, 13) + 60, LATE_COUNTS, '18 rows dropped, none merged')
+    case.reads(timeline.at(slot - 1, 13) + 60, LATE_COUNTS, '19 rows dropped, none merged')
 
     # the same rows on time in the reopened set find nothing there
     sender = Sender(case, timeline.at(slot, 2) + 60)
