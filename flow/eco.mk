@@ -21,9 +21,9 @@ define eco_openroad
 	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/$(2).time
 endef
 
-.PHONY: eco eco-synth eco-count
+.PHONY: eco eco-synth eco-count eco-frozen eco-frozen-update
 
-eco: $(ECO_WORK)/6_final.gds $(ECO_WORK)/smc_slow.lib $(ECO_WORK)/smc_fast.lib eco-count
+eco: $(ECO_WORK)/6_final.gds $(ECO_WORK)/smc_slow.lib $(ECO_WORK)/smc_fast.lib eco-count eco-frozen
 
 eco-synth: $(ECO_NETLIST)
 
@@ -70,8 +70,8 @@ $(ECO_WORK)/edits.txt: $(ECO_NETLIST) $(ECO_NAMING_NETLIST) $(ECO_BASE_DIR)/6_fi
 	  cat $(ECO_LOGS)/cones.log; echo "cones: $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/cones.time
 	mv $@.partial $@
 
-# the base's final stage writes its extraction beside its database
-$(ECO_BASE_DIR)/6_final.spef: $(ECO_BASE_DIR)/6_final.odb
+# the base's final stage writes its extraction and DEF beside its database
+$(ECO_BASE_DIR)/6_final.spef $(ECO_BASE_DIR)/6_final.def: $(ECO_BASE_DIR)/6_final.odb
 	test -s $@
 
 # edits, a first hold repair on the base's extraction, legalization of the new cells alone and an incremental route
@@ -80,12 +80,13 @@ $(ECO_WORK)/5_1_edit.odb: $(ECO_WORK)/edits.txt $(ECO_BASE_DIR)/6_final.odb $(EC
 	  SMC_OUTPUT_ODB=$@ SMC_EDITS=$< SMC_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) SMC_BASE_SPEF=$(ECO_BASE_DIR)/6_final.spef \
 	  SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
-# slew and hold by the extracted wires, with the same holding of unchanged cells
-$(ECO_WORK)/5_2_repair.odb: $(ECO_WORK)/5_1_edit.odb flow/eco_apply.tcl flow/repair_route.tcl
+# slew, setup on the change's own cells, and hold by the extracted wires, with the same holding of unchanged cells
+$(ECO_WORK)/5_2_repair.odb: $(ECO_WORK)/5_1_edit.odb $(ECO_BASE_DIR)/6_final.def flow/eco_apply.tcl flow/repair_route.tcl
 	$(call eco_openroad,repair_route.tcl,5_2_extract,SMC_INPUT_ODB=$< SMC_REPAIR_STEP=extract \
 	  SMC_SPEF=$(ECO_WORK)/5_1_edit.spef SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
 	$(call eco_openroad,eco_apply.tcl,5_2_repair,SMC_ECO_STEP=repair SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ \
-	  SMC_SPEF=$(ECO_WORK)/5_1_edit.spef SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
+	  SMC_SPEF=$(ECO_WORK)/5_1_edit.spef SMC_BASE_DEF=$(ECO_BASE_DIR)/6_final.def \
+	  SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
 # database, DEF, netlist, abstract and extraction, as the base writes them
 $(ECO_WORK)/6_final.odb: $(ECO_WORK)/5_2_repair.odb flow/final.tcl
@@ -117,3 +118,10 @@ $(ECO_WORK)/6_final.gds: $(ECO_WORK)/6_final.odb
 eco-count: $(ECO_WORK)/6_final.odb
 	$(PYTHON) flow/eco_count.py $(ECO_BASE_DIR)/6_final.def $(ECO_WORK)/6_final.def $(ECO_CELL_LIMIT) \
 	  $(ECO_REPORTS)/eco_count.txt
+
+# revision B's [frozen] except list names the base cells that the ECO removed, as the cell count lists them
+eco-frozen: eco-count
+	$(PYTHON) flow/eco_frozen.py $(ECO_REPORTS)/eco_count.txt signoff/smc-eco.toml
+
+eco-frozen-update: eco-count
+	$(PYTHON) flow/eco_frozen.py $(ECO_REPORTS)/eco_count.txt signoff/smc-eco.toml --write

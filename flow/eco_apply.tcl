@@ -29,6 +29,57 @@ proc net_pins {block} {
   return $pins
 }
 
+# the cells of the base, by the COMPONENTS section of its DEF
+proc base_cell_names {def} {
+  set names {}
+  set file [open $def]
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      if {[regexp {^COMPONENTS } $line]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} break
+    if {[regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+      dict set names $name 1
+    }
+  }
+  close $file
+  if {!$inside || [dict size $names] == 0} {
+    utl::error FLW 990 "no components read from $def"
+  }
+  return $names
+}
+
+# marks or clears do-not-touch on the base's cells and on the nets whose pins are all on base cells
+proc hold_base {block base_cells flag} {
+  set cells 0
+  set nets 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]]} {
+      $inst setDoNotTouch $flag
+      incr cells
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set base 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $base_cells [[$iterm getInst] getName]]} {
+        set base 0
+        break
+      }
+    }
+    if {$base} {
+      $net setDoNotTouch $flag
+      incr nets
+    }
+  }
+  return [list $cells $nets]
+}
+
 proc cell_places {block} {
   set places {}
   foreach inst [$block getInsts] {
@@ -148,10 +199,28 @@ proc neighbour_nets {block before} {
   return [dict keys $nets]
 }
 
+# Every signal wire is taken up, and the clock tree's wires stay. The router reroutes the whole block from
+# its guides in any case; with only the changed nets taken up it stopped three times on a pin of an untouched
+# cell that old wires left with no access point (DRT-1231).
+proc take_up_signal_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 # The wires of every net whose pins changed are taken up and routed again, with the fill in place so that
-# the router sees the decap cells' metal. The router stops after ten passes, since its last passes only
-# wander around a few markers, and the nets on the remaining markers are routed afresh, three rounds at most.
-proc reroute_changed {block before stem cells_before} {
+# the router sees the decap cells' metal; with whole set, every signal wire is. The router stops after ten
+# passes, since its last passes only wander around a few markers, and the nets on the remaining markers are
+# routed afresh, three rounds at most. A round that stops on a pin with no access point takes up every
+# signal wire for the next.
+proc reroute_changed {block before stem cells_before whole} {
   set after [net_pins $block]
   set rerouted {}
   dict for {name terms} $after {
@@ -170,6 +239,9 @@ proc reroute_changed {block before stem cells_before} {
   }
   set rerouted [dict size $rerouted]
   utl::info FLW 970 "$rerouted nets rerouted, $changed of them with changed pins and the rest beside changed cells"
+  if {$whole} {
+    utl::info FLW 988 "every signal wire taken up: [expr {[take_up_signal_wires $block] }] more nets"
+  }
   global_route -end_incremental
 
   # the router needs a guide on every net with more than one pin
@@ -206,6 +278,11 @@ proc reroute_changed {block before stem cells_before} {
         error "$message: pin $pin not found"
       }
       set net [$iterm getNet]
+      if {!$whole} {
+        set whole 1
+        utl::warn FLW 987 "route round $round stopped on $pin, which had no access point; every signal wire is taken up: [take_up_signal_wires $block] nets"
+        continue
+      }
       utl::warn FLW 987 "route round $round stopped on $pin, which had no access point; net [$net getName] is routed afresh"
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -263,10 +340,22 @@ if {$step eq "repair"} {
   # slew, capacitance and hold by the extracted wires; no buffer is removed and no gate cloned, so the
   # base's cells stay as they are but for size
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+  # Setup by the extracted wires, on the change's own cells only: every cell of the base and every net
+  # whose pins are all on base cells is held, so the repair sizes and buffers only what the change added.
+  # The edit step cannot judge setup, since its new nets have no wires yet.
+  set base_cells [base_cell_names $::env(SMC_BASE_DEF)]
+  set held [hold_base $block $base_cells 1]
+  utl::info FLW 989 "setup repair holds [lindex $held 0] base cells and [lindex $held 1] base nets"
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+  hold_base $block $base_cells 0
+  report_stage "setup repaired on the change's cells"
+
   repair_timing -hold -hold_margin 10 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+  report_stage "hold repaired"
 
   place_changed $block $cells_before
-  reroute_changed $block $pins_before $::env(SMC_REPORTS)/eco_repair_drc $cells_before
+  reroute_changed $block $pins_before $::env(SMC_REPORTS)/eco_repair_drc $cells_before 0
   report_design_area
   write_db $::env(SMC_OUTPUT_ODB)
   exit
@@ -679,6 +768,6 @@ repair_timing -hold -hold_margin 10 -skip_buffer_removal -skip_gate_cloning -ski
 report_stage "edited and repaired, base extraction"
 
 place_changed $block $cells_before
-reroute_changed $block $pins_before $::env(SMC_REPORTS)/eco_route_drc $cells_before
+reroute_changed $block $pins_before $::env(SMC_REPORTS)/eco_route_drc $cells_before 1
 report_design_area
 write_db $::env(SMC_OUTPUT_ODB)

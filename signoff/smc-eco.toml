@@ -13,6 +13,8 @@ odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
 # the base's clock tree and placement stand; the registers that revision B adds hang on its leaf nets
+# The except list's cell names are written by flow/eco_frozen.py (make eco-frozen-update) from make eco's cell
+# count, and make eco fails while they differ; the patterns name the added registers.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
