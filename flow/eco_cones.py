@@ -1276,6 +1276,7 @@ def main():
     for (first, second), counterexample in classes.counterexamples(first_pairs, 48):
         old_bit, new_bit = bits_of[(first, second)]
         patterns.extend(sharpen(counterexample, (old, old_keys, old_bit), (new, new_keys, new_bit), 16))
+    kept = None
     for attempt in range(8):
         if patterns:
             simulator.grow(len(patterns), patterns)
@@ -1550,7 +1551,18 @@ def main():
         found, verify, check = differences(rewires, flop_lines)
         broken = [item for item in found if item[0] not in originally_wrong and item[0] in dict(endpoints)]
         print(f"attempt {attempt + 1}: {len(patches)} patches, {len(new_cells)} new gates, "
-              f"{len(found)} endpoints differ, {len(broken)} of them broken by a patch")
+              f"{len(found)} endpoints differ, {len(broken)} of them broken by a patch"
+              + (": " + " ".join(f"{item[0][0] or 'port'}/{item[0][1]}" for item in found[:6]) if found else ""))
+        if not broken and all(item[0] in dict(endpoints) for item in found):
+            # a candidate: this attempt's patches, with the endpoints that they leave wrong taking their whole
+            # new cone; the one with the fewest new gates is kept, since later patterns can lead the search
+            # to many more patches for the same endpoints
+            candidate_rebuilt = sorted({item[0] for item in found})
+            build(patches, candidate_rebuilt)
+            if kept is None or len(new_cells) < kept[0]:
+                kept = (len(new_cells), list(patches), attempt + 1)
+            print(f"  candidate of attempt {attempt + 1}: {len(new_cells)} new gates with "
+                  f"{len(candidate_rebuilt)} endpoints rebuilt whole")
         if broken:
             # the patches upstream of a broken endpoint go, and patterns that show the breakage are added
             upstream = fan_in_of(net_of(item[0]) for item in broken)
@@ -1565,7 +1577,12 @@ def main():
                 continue
         break
 
-    # endpoints that no patch mends take their whole new cone
+    # endpoints that no patch mends take their whole new cone, with the patches of the cheapest candidate
+    if kept is not None:
+        patches = kept[1]
+        rewires, flop_lines = build(patches, [])
+        found, verify, check = differences(rewires, flop_lines)
+        print(f"patches of attempt {kept[2]} kept")
     rebuilt = sorted({item[0] for item in found if item[0] in dict(endpoints)})
     rewires, flop_lines = build(patches, rebuilt)
     found, verify, check = differences(rewires, flop_lines)

@@ -63,3 +63,22 @@ captures its functional input in shift, the simulation found the wrong bits at t
 
 On the netlist as written, every chain passed (``SCAN PASS``). The "exit 0" is the simulator's own status. The
 script fails unless the log's last line is ``SCAN PASS``.
+
+Revision B's frozen except list
+-------------------------------
+
+``flow/eco_frozen.py`` (``make eco-frozen``, part of ``make eco``) was run on three hand-made cell count
+reports against a copy of ``signoff/smc-eco.toml``, in session 6 before ECO 3. With a report that lists exactly the
+56 cell names of the configuration's except list, it passed::
+
+   eco_frozen: the except list names the 56 removed cells
+
+With one name swapped (``_36318_`` left out, ``_99999_`` added), it failed with exit 1::
+
+   eco_frozen: the except list of /tmp/t.toml does not match the removed cells of /tmp/cnt_bad.txt
+     removed but not listed (1): _99999_
+     listed but not removed (1): _36318_
+
+``--write`` then rewrote the copy's list (the register patterns kept), after which the same report passed, and
+``signoff validate`` read the rewritten copy. A report with no count of removed cells failed with ``no count of
+removed cells``.

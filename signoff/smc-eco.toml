@@ -19,13 +19,10 @@ gds = "$eco/6_final.gds"
 start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_expand.decode_late_q*", "u_expand.row_late_q*", "u_expand.g_entry*.stored_late_q*",
-  "u_issue.dropped_q*", "u_issue.read_late_q*", "u_issue.merge_late_q*", "u_regs.late_rows_dropped_q*", "_36318_",
-  "_40645_", "_40646_", "_40656_", "_43134_", "_43152_", "_43153_", "_43159_", "_43160_", "_43161_", "_43162_",
-  "_43163_", "_43164_", "_43165_", "_43175_", "_43183_", "_43197_", "_43198_", "_43199_", "_43833_", "_44270_",
-  "_44707_", "_44708_", "_44709_", "_45896_", "_55052_", "_55053_", "_55054_", "_55055_", "_55056_", "_63175_",
-  "_63187_", "_63188_", "_63191_", "_63202_", "_63203_", "_63204_", "_67123_", "_67124_", "_67125_", "_67126_",
-  "_67127_", "_67128_", "_67416_", "_67418_", "_67421_", "_67423_", "_67431_", "_68753_", "_68754_", "_68755_",
-  "hold11696", "hold11697", "hold7780", "place3420", "place3565"]
+  "u_issue.dropped_q*", "u_issue.read_late_q*", "u_issue.merge_late_q*", "u_regs.late_rows_dropped_q*", "_44708_",
+  "_44709_", "_45896_", "_55055_", "_55056_", "_63571_", "_63572_", "_63575_", "_63586_", "_63587_", "_63598_",
+  "_63599_", "_63600_", "_63601_", "_63605_", "_67127_", "_67128_", "_68759_", "_68760_", "hold11696", "hold11697",
+  "hold7780", "wire10457", "wire10458"]
 reason = "revision B adds registers, each a sink on a leaf net of the tree, and removes the gates that its changed logic leaves driving nothing; the removed gates are those that make eco lists as removed on the base's final database"
 
 # revision B's own bound on the change
