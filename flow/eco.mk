@@ -88,8 +88,19 @@ $(ECO_WORK)/5_2_repair.odb: $(ECO_WORK)/5_1_edit.odb $(ECO_BASE_DIR)/6_final.def
 	  SMC_SPEF=$(ECO_WORK)/5_1_edit.spef SMC_BASE_DEF=$(ECO_BASE_DIR)/6_final.def \
 	  SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
+# added flops spread over their clock gate's leaf nets, then a last hold round by that result's own extraction
+$(ECO_WORK)/5_3_rehang.odb: $(ECO_WORK)/5_2_repair.odb $(ECO_BASE_DIR)/6_final.def flow/eco_hold.tcl flow/eco_apply.tcl
+	$(call eco_openroad,eco_hold.tcl,5_3_rehang,SMC_HOLD_STEP=rehang SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ \
+	  SMC_BASE_DEF=$(ECO_BASE_DIR)/6_final.def SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
+
+$(ECO_WORK)/5_4_hold.odb: $(ECO_WORK)/5_3_rehang.odb flow/eco_hold.tcl flow/eco_apply.tcl flow/repair_route.tcl
+	$(call eco_openroad,repair_route.tcl,5_4_extract,SMC_INPUT_ODB=$< SMC_REPAIR_STEP=extract \
+	  SMC_SPEF=$(ECO_WORK)/5_3_rehang.spef SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
+	$(call eco_openroad,eco_hold.tcl,5_4_hold,SMC_HOLD_STEP=hold SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ \
+	  SMC_SPEF=$(ECO_WORK)/5_3_rehang.spef SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
+
 # database, DEF, netlist, abstract and extraction, as the base writes them
-$(ECO_WORK)/6_final.odb: $(ECO_WORK)/5_2_repair.odb flow/final.tcl
+$(ECO_WORK)/6_final.odb: $(ECO_WORK)/5_4_hold.odb flow/final.tcl
 	$(call eco_openroad,final.tcl,6_final,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_FINAL_STEP=database \
 	  SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
 
