@@ -352,9 +352,19 @@ Revisions A and B
 -----------------
 
 Revision A is the base described above. Revision B adds the merge of late sections and is described in the
-revision B section of the SMC interface specification. Its views are built by ``make handoff`` from the ECO's final
-database, and what differs at the ports, in timing, in the scan chains and in power will be given here once they
-exist.
+revision B section of the SMC interface specification. At the ports the two revisions have the same pins, budgets
+and reset and configuration sequence. What differs:
+
+* register 0x004E reads ``LATE_ROWS_DROPPED`` (16 bits, saturating) in revision B and 0 in revision A, and late
+  sections of the slot last handed off merge their rows from the compile point plus two;
+* the scan chains: revision B adds 25 registers to existing chains, which then hold at most 372 flops (ECO 3's
+  edit step), against 355 in revision A; chain ports and clocks are unchanged;
+* the cells: 269 added (the change's logic and registers, and repair and hold buffers), 24 removed, none of the
+  base's cells moved or resized, by the flow's count in ECO 3.
+
+Revision B's views are built by ``make handoff`` from the ECO's final database. Its timing, insertion delays,
+power and IR drop are not given here, because no final database of revision B has been signed off (see `Open
+items`_).
 
 Open items
 ----------
@@ -377,7 +387,11 @@ passed.
      - The GDS holds empty ``fakeregfile_128x64`` cells.
      - The memory's layout must be merged at the top before DRC and LVS there.
    * - Revision B
-     - Its RTL and testbench changes exist as patches, and the testbench passes 15 of 15 runs on the patched RTL.
-       The one ECO route that ended missed setup by 160.1 ps at SS (ECO 2), so there is no signed-off database and
-       no view of revision B.
-     - Its views and this note's section on it follow.
+     - Not signed off. ECO 3's database before its last two stages failed sign-off on hold (-19.1 ps at FF) and
+       clock slew (68.5 ps at TT) at the added drop counter's flops; with the rehang and hold stages the flow reads
+       setup +9.9 ps at SS and hold +10.9 ps at FF, not yet judged by sign-off (``runs/eco_3.rst``).
+     - Revision B's views, timing figures and insertion delays follow its sign-off; until then integrate
+       revision A.
+   * - Release 1.0
+     - Not made: ``signoff run --release`` has not run on either revision.
+     - The views of revision A are from its signed-off database (sign-off 5, repeated by sign-off 6).

@@ -3,8 +3,8 @@
 # the sixteen flops of the drop counter on one leaf net, which grew from 5 to 21 sinks: the clock slew at its far
 # pins was 68.5 ps at TT (limit 60), the capture clock came 20 ps late, and hold missed by 19.1 ps at FF.
 # Step rehang (SMC_HOLD_STEP=rehang) moves each added flop to the leaf net of its clock gate whose buffer is
-# nearest, at most three added flops a leaf; a flop more than 15 um from that buffer moves beside it (added cells
-# only, legalized with every other cell held), and the nets whose pins changed or moved are routed. Step hold, by the
+# nearest, at most three added flops a leaf, and routes the nets whose pins changed. Moving the flops beside
+# their buffers as well (ECO 3) left 215 markers after three route rounds, and was taken out. Step hold, by the
 # extraction of that result, inserts hold buffers, legalizes only them and routes the nets that they change;
 # with no hold miss it writes the database as it came.
 set_thread_count $::env(SMC_THREADS)
@@ -85,8 +85,6 @@ if {$::env(SMC_HOLD_STEP) eq "rehang"} {
   set cells_before [cell_places $block]
   set taken {}
   set moved 0
-  set relocated 0
-  set near [expr {15 * [$block getDbUnitsPerMicron]}]
   foreach inst $added {
     set clock [[$inst findITerm CLK] getNet]
     set root [tree_root $clock]
@@ -114,22 +112,13 @@ if {$::env(SMC_HOLD_STEP) eq "rehang"} {
       [$inst findITerm CLK] connect $best
       incr moved
     }
-    # a flop far from its leaf's buffer moves beside it, where the legalizer finds it a site
-    set placed ""
-    if {$best_distance > $near} {
-      lassign [driver_place $best] driver_x driver_y
-      $inst setLocation $driver_x $driver_y
-      incr relocated
-      set placed ", placed beside it"
-    }
-    utl::info FLW 993 [format "%s: leaf %s, its buffer %.1f um away%s" [$inst getName] [$best getName] \
-      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] $placed]
+    utl::info FLW 993 [format "%s: leaf %s, its buffer %.1f um away" [$inst getName] [$best getName] \
+      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
-  utl::info FLW 994 "$moved of [llength $added] added flops moved to another leaf net, $relocated placed beside its buffer"
-  if {$moved > 0 || $relocated > 0} {
+  utl::info FLW 994 "$moved of [llength $added] added flops moved to another leaf net"
+  if {$moved > 0} {
     remove_fillers
     global_route -start_incremental
-    place_changed $block $cells_before
     reroute_changed $block $pins_before $::env(SMC_REPORTS)/eco_rehang_drc $cells_before 0
   }
   write_db $::env(SMC_OUTPUT_ODB)

@@ -216,3 +216,30 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - not measured
      - eco_2
+   * - ECO 3, drop at the issue registers, route 5's base (also in the release checkout)
+     - routed, repaired, final; sign-off 6 failed hold and clock slew at the added flops
+     - +10.3 / +161.5 (final stage)
+     - 0 / 0
+     - -2.5 / -19.1 (final stage)
+     - 0
+     - 0 markers
+     - not measured
+     - eco_3
+   * - ECO 3 rehang, second form (flops moved beside their leaf buffers)
+     - route stopped with 215 markers after three rounds
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 215 markers
+     - not measured
+     - eco_3
+   * - Revision A rebuilt by make signoff from a clean checkout (sign-off 6)
+     - GDS; SIGNOFF PASS smc-base
+     - +8.3 (sign-off)
+     - 0
+     - +12.2 at FF (sign-off)
+     - 0
+     - 0 markers
+     - as route 5
+     - signoff_6

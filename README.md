@@ -10,40 +10,43 @@ read back on a status stream. The block is built flat in ASAP7 with eleven 128x6
 
 ![routed layout: the FIFO SRAM on the west edge, lanes 0 to 4 each with a set-0 SRAM on the north edge and a set-1 SRAM on the south edge](runs/layout.png)
 
-Revision A, the base, is **signed off**: sign-off 5 gave `SIGNOFF PASS smc-base` and every one of the project's
-own checks passed (`runs/signoff_5.rst`). Revision B, the late change built by ECO on revision A's routed
-database, is **not signed off**. See [Status](#status).
+Revision A, the base, is **signed off**: sign-off 5 gave `SIGNOFF PASS smc-base` with every one of the project's own
+checks passing (`runs/signoff_5.rst`), and `make signoff` from a clean checkout of commit a7b1073 rebuilt it and
+passed again (sign-off 6, `runs/signoff_6.rst`). Revision B, the late change built by ECO on revision A's routed
+database, is **not signed off**, and release 1.0 is **not made**. See [Status](#status).
 
 ## Targets and results
 
-Revision B has no signed-off database, so its column holds what was measured on its RTL, its synthesis and the
-ECO's cone step, and "not measured" elsewhere. Revision A's figures come from route 5, a rebuild of route 4 from an empty build folder at commit eadc9d0 that
+Revision B has no signed-off database. Its column holds what ECO 3 (`runs/eco_3.rst`, commits 01399bb to the
+README's) measured with the flow's own reports, its first sign-off where that ran, and RTL-level figures, each
+marked. Revision A's figures come from route 5, a rebuild of route 4 from an empty build folder at commit eadc9d0 that
 repeated route 4 exactly, and from sign-off 5 on it at commit a437930 (`runs/signoff_5.rst`), unless a row names
-another run. The SRAM has a typical-only Liberty, so figures that rest on it are estimates.
+another run; sign-off 6 at a7b1073 repeated sign-off 5's figures. The SRAM has a typical-only Liberty, so figures
+that rest on it are estimates.
 
 | Target | Specification | Revision A | Revision B | Run (revision A) |
 |---|---|---|---|---|
-| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +8.3 ps worst over modes and corners, on the core reset port's path | -160.1 ps at SS on the one route that ended (ECO 2, flow extraction, not sign-off) | sign-off 5 (slack) |
-| Hold | 10 ps uncertainty | +12.2 ps worst, at FF | not measured | sign-off 5 (slack) |
+| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +8.3 ps worst over modes and corners, on the core reset port's path | +9.9 ps at SS after ECO 3's last hold round (flow extraction, not sign-off) | sign-off 5 (slack) |
+| Hold | 10 ps uncertainty | +12.2 ps worst, at FF | +10.9 ps at FF after the hold round (flow); the database before rehang and hold rounds failed sign-off by -19.1 ps (sign-off 6) | sign-off 5 (slack) |
 | Shift mode | 100 MHz | met, resets held released | not measured | sign-off 5 (slack) |
 | Cells | about 48,000 (limit 96,000) | 40,570 synthesized at LANES = 5 | 40,453 in synthesis's own statistics (revision A: 40,581 there) | sign-off 5 (size) |
 | SRAMs | eleven 128x64 two-port | 11 | 11 | sign-off 5 (macros) |
 | Starting utilization | 54% | 54.00% (core 153.198 x 95.850 um); 62% after routing | not measured | `make floorplan-check`, route 5 |
 | Aspect ratio | 1.6:1 | 1.598:1 (die 155.358 x 98.010 um) | not measured | `make floorplan-check`, route 5 |
-| Merge rate | 112 cycles for a slot of eight 14-symbol sections | 112 (`bench_merge_cycles`) | 112 (`bench_merge_cycles`), RTL-level sign-off of ECO 2 | sign-off 5 (bench) |
+| Merge rate | 112 cycles for a slot of eight 14-symbol sections | 112 (`bench_merge_cycles`) | 112 (`bench_merge_cycles`), RTL-level sign-off of ECO 2's RTL; `make eco-bench` 15 of 15 on ECO 3's | sign-off 5 (bench) |
 | Section to first row write | at most 9 cycles without contention | 8 (`LATENCY_MAX`, window run) | at most 9 (bench check in late_drop and late_merge) | sign-off 5 (bench) |
-| Scan chains | at most 600 flops, planned 560 | 16 chains, at most 355 flops; every chain flushed | not measured | `make scan-sim`, route 5 |
+| Scan chains | at most 600 flops, planned 560 | 16 chains, at most 355 flops; every chain flushed | 16 chains, at most 372 flops (ECO 3 edit step) | `make scan-sim`, route 5 |
 | SLVT share | at most 28% | 7.0% of cells (3,212 of 45,869) | not measured | `make slvt-check`, route 5 |
-| Core skew, insertion delay | 80 ps, at most 350 ps | 61.8 ps, 341.3 ps at SS (sign-off's port skew 23.6 ps) | not measured | `make tree-report`, route 5 |
+| Core skew, insertion delay | 80 ps, at most 350 ps | 61.8 ps, 341.3 ps at SS (sign-off's port skew 23.6 ps) | not measured; before the rehang stage sign-off 6 failed clock slew at the added flops (68.5 ps at TT, limit 60) | `make tree-report`, route 5 |
 | Idle power | at most 15% of full load | 13.87% (0.675 of 4.864 mW, workload at 72% merge duty) | not measured | `make idle-power`, route 5 |
-| Static IR drop | 2% per rail | 0.97% VDD, 0.95% VSS | not measured | sign-off 5 (ir) |
+| Static IR drop | 2% per rail | 0.97% VDD, 0.95% VSS | ir passed on ECO 3 before its last two stages (sign-off 6); figure not kept | sign-off 5 (ir) |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, none on M8 or M9 | not measured | route 5 |
-| Routing, DRC, LVS | no marker, no class of error beyond a stock block's, every pin on its net | routing, drc (36 of 160 windows), lvs, grid, macros, placement pass | not measured | sign-off 5 |
+| Routing, DRC, LVS | no marker, no class of error beyond a stock block's, every pin on its net | routing, drc (36 of 160 windows), lvs, grid, macros, placement pass | routing, drc, lvs, frozen pass on ECO 3 before its last two stages (sign-off 6); not judged after them | sign-off 5 |
 | Slew | Liberty's 320 ps | no pin over, worst 283.6 ps at SS | not measured | sign-off 5 (electrical) |
 | Clock slew | 60 ps at TT | no pin over, worst 47.8 ps | not measured | sign-off 5 (clocks) |
-| Coverage | 90% of lines and branches | 1,152 of 1,152 lines | 1,177 of 1,177 lines, RTL-level sign-off of ECO 2 | sign-off 5 (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | 86.7% (26 of 30), 85% (17 of 20), RTL-level sign-off of ECO 2 | sign-off 5 (mutants), `runs/mutants_5.rst` |
-| ECO size | at most 300 cells added, resized or moved | not applicable | 263 added before routing, none moved; not routed to sign-off (`runs/eco_2.rst`) | |
+| Coverage | 90% of lines and branches | 1,152 of 1,152 lines | 1,177 of 1,177 lines on ECO 2's RTL; coverage passed in sign-off 6 on ECO 3's (figure not kept: the run was killed) | sign-off 5 (coverage) |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | 86.7% (26 of 30), 85% (17 of 20) on ECO 2's RTL; not rerun on ECO 3's | sign-off 5 (mutants), `runs/mutants_5.rst` |
+| ECO size | at most 300 cells added, resized or moved | not applicable | 269 added (250 by the cone step and edit, 19 repair and hold buffers), none resized or moved, 24 removed (ECO 3, flow count) | |
 
 ## Status
 
@@ -62,14 +65,20 @@ started empty, as `runs/signoff_5.rst` describes.
 
 Revision B (the late change) is specified in the interface specification's revision B section and modelled
 (`model/smc_model.py --revision b`). Its RTL and bench changes are patches in `eco/`, and `make eco-bench` passes
-its fifteen runs on the patched RTL. `make eco` builds it from revision A's final database. Before routing, the ECO adds
-263 cells (231 gates, 25 flops and 7 hold buffers) against the bound of 300 and moves none of the base's cells.
-Its incremental route stopped three times on one untouched flop's pin (DRT-1231), and the fourth attempt was
-killed for lack of memory. A fifth, in a scratch clone with every wire taken up, routed with no marker but missed
-setup by 160.1 ps at SS, on the new late-row drop test into the SRAM read gates (`runs/eco_2.rst`). So revision B
-has no signed-off database and no hand-off views. Its RTL-level sign-off groups pass on their own: design, bench, coverage (1,177 of 1,177 lines) and mutants (26 of 30,
-control 17 of 20).
-Release 1.0 is not made: it waits for revision B's sign-off and one `make signoff` from a clean checkout.
+its fifteen runs on the patched RTL. In ECO 3 a late row's drop takes effect at the issue registers after its grid
+read, so the merge rule's compare no longer ends at the SRAM read clock gates (ECO 2 missed setup there by 160 ps).
+`make eco` builds revision B from revision A's final database: cone step (225 gates, 25 registers, 24 cells
+removed), edit and route with every signal wire taken up, repair of slew, of setup on the change's own cells and of
+hold, then two last stages, rehang (the added flops spread over their clock gate's leaf nets) and a hold round by
+the final wires. Before those two stages existed, sign-off 6 judged ECO 3's database: hold failed by 19.1 ps at
+FF and clock slew by 8.5 ps at TT, both at the drop counter's flops, which the edit had put on one leaf net;
+frozen, LVS, DRC, routing, IR, power, equivalence, bench, coverage and gate simulation passed. With the two stages
+the flow reads setup +9.9 ps at SS and hold +10.9 ps at FF, and 269 cells added against the bound of 300. That
+database has not been signed off, so revision B is open, and it has no hand-off views from its final database.
+
+Release 1.0 is not made: it waits for revision B's sign-off, `signoff run --release` on both revisions and one
+`make signoff` from a clean checkout that ends in one piece (sign-off 6 was killed after revision A's pass,
+`runs/signoff_6.rst`).
 
 ## Layout of the repository
 
