@@ -388,8 +388,9 @@ passed.
      - The memory's layout must be merged at the top before DRC and LVS there.
    * - Revision B
      - Not signed off. ECO 3's database before its last two stages failed sign-off on hold (-19.1 ps at FF) and
-       clock slew (68.5 ps at TT) at the added drop counter's flops; with the rehang and hold stages the flow reads
-       setup +9.9 ps at SS and hold +10.9 ps at FF, not yet judged by sign-off (``runs/eco_3.rst``).
+       clock slew (68.5 ps at TT) at the added drop counter's flops; with the rehang and hold stages the flow's repair reads
+       setup +9.9 ps at SS and hold +10.9 ps at FF, but that run's route did not end, so there is no final
+       database of it yet (``runs/eco_3.rst``).
      - Revision B's views, timing figures and insertion delays follow its sign-off; until then integrate
        revision A.
    * - Release 1.0

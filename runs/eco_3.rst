@@ -116,6 +116,17 @@ Two forms of the rehang stage were run (commit f3f0b74 holds the second; the fir
   ``g_lane[1].u_lane.new_q[52]/SI``), took up every signal wire, and after three rounds still had 215 markers on
   178 nets (``FLW-0985``), in ``/work/main`` and in the release checkout alike. It was taken out.
 
-The hold stage was then run again on the first form's database, with the same figures as above.
+The hold stage was then run again on the first form's database, and its repair gave the same figures as above
+(4 hold buffers, hold +10.9 ps at FF by the flow). Its route was then killed in its first pass (150 violations at
+70%), by a ``pkill -f "make eco"`` meant for the release checkout's run, which matched this run's make as well.
+There was no time left in the session to run it again and sign it off.
 
-RESULTS-PENDING
+Result
+------
+
+Revision B has no final database with the rehang and hold stages and is not signed off. The last ECO 3 database
+that has a final stage (before those stages) failed sign-off on hold and clock slew at the added counter flops and
+passed frozen, LVS, DRC, routing, IR, power, equivalence, bench, coverage and gate simulation (sign-off 6). By the
+flow's own reports the stages bring hold to +10.9 ps at FF with setup +9.9 ps at SS and 269 cells added; the clock
+slew at the added flops after rehang was not measured. Next: run ``make eco`` from the rehang stage on (about 30
+minutes), sign off ``smc-eco`` with the own checks, then ``make handoff`` and the release runs.

@@ -26,7 +26,7 @@ that rest on it are estimates.
 
 | Target | Specification | Revision A | Revision B | Run (revision A) |
 |---|---|---|---|---|
-| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +8.3 ps worst over modes and corners, on the core reset port's path | +9.9 ps at SS after ECO 3's last hold round (flow extraction, not sign-off) | sign-off 5 (slack) |
+| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +8.3 ps worst over modes and corners, on the core reset port's path | +9.9 ps at SS in ECO 3's last hold round's repair (flow extraction, not sign-off; its route did not end) | sign-off 5 (slack) |
 | Hold | 10 ps uncertainty | +12.2 ps worst, at FF | +10.9 ps at FF after the hold round (flow); the database before rehang and hold rounds failed sign-off by -19.1 ps (sign-off 6) | sign-off 5 (slack) |
 | Shift mode | 100 MHz | met, resets held released | not measured | sign-off 5 (slack) |
 | Cells | about 48,000 (limit 96,000) | 40,570 synthesized at LANES = 5 | 40,453 in synthesis's own statistics (revision A: 40,581 there) | sign-off 5 (size) |
@@ -73,8 +73,9 @@ hold, then two last stages, rehang (the added flops spread over their clock gate
 the final wires. Before those two stages existed, sign-off 6 judged ECO 3's database: hold failed by 19.1 ps at
 FF and clock slew by 8.5 ps at TT, both at the drop counter's flops, which the edit had put on one leaf net;
 frozen, LVS, DRC, routing, IR, power, equivalence, bench, coverage and gate simulation passed. With the two stages
-the flow reads setup +9.9 ps at SS and hold +10.9 ps at FF, and 269 cells added against the bound of 300. That
-database has not been signed off, so revision B is open, and it has no hand-off views from its final database.
+the flow's repair reads setup +9.9 ps at SS and hold +10.9 ps at FF, and 269 cells added against the bound of 300,
+but the hold round's route was killed before it ended (`runs/eco_3.rst`), so no final database with those stages
+exists. Revision B is open, and it has no hand-off views from a final database.
 
 Release 1.0 is not made: it waits for revision B's sign-off, `signoff run --release` on both revisions and one
 `make signoff` from a clean checkout that ends in one piece (sign-off 6 was killed after revision A's pass,
