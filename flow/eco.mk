@@ -90,7 +90,8 @@ $(ECO_WORK)/5_2_repair.odb: $(ECO_WORK)/5_1_edit.odb $(ECO_BASE_DIR)/6_final.def
 
 # added flops spread over their clock gate's leaf nets, then a last hold round by that result's own extraction
 $(ECO_WORK)/5_3_rehang.odb: $(ECO_WORK)/5_2_repair.odb $(ECO_BASE_DIR)/6_final.def flow/eco_hold.tcl flow/eco_apply.tcl
-	$(call eco_openroad,eco_hold.tcl,5_3_rehang,SMC_HOLD_STEP=rehang SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ \
+	$(call eco_openroad,eco_hold.tcl,5_3_rehang,SMC_HOLD_STEP=rehang SMC_ECO_SINK_REACH_UM=25 \
+	  SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ \
 	  SMC_BASE_DEF=$(ECO_BASE_DIR)/6_final.def SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
 $(ECO_WORK)/5_4_hold.odb: $(ECO_WORK)/5_3_rehang.odb flow/eco_hold.tcl flow/eco_apply.tcl flow/repair_route.tcl

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Compares the [frozen] except list of revision B's sign-off configuration with the cells that the ECO removed.
 
-The list holds patterns for the registers that revision B adds (entries with a '*') and the name of every base cell
+The list holds patterns for the registers and leaf clock buffers that revision B adds (entries with a '*') and the name of every base cell
 that the ECO removed, as the cell count's report lists them. Without --write, a list that differs fails with the
 list it should hold; with --write, the names in the configuration are replaced by the report's (the patterns stay),
 and the configuration notes that this script wrote them.

@@ -2,11 +2,15 @@
 # The edit step hangs each added flop on the leaf net of the nearest flop of its clock gate. On ECO 3 that put
 # the sixteen flops of the drop counter on one leaf net, which grew from 5 to 21 sinks: the clock slew at its far
 # pins was 68.5 ps at TT (limit 60), the capture clock came 20 ps late, and hold missed by 19.1 ps at FF.
-# Step rehang (SMC_HOLD_STEP=rehang) moves each added flop to the leaf net of its clock gate whose buffer is
-# nearest, at most three added flops a leaf, and routes the nets whose pins changed. Moving the flops beside
-# their buffers as well (ECO 3) left 215 markers after three route rounds, and was taken out. Step hold, by the
-# extraction of that result, inserts hold buffers, legalizes only them and routes the nets that they change;
-# with no hold miss it writes the database as it came.
+# Step rehang (SMC_HOLD_STEP=rehang) moves each added flop that has a leaf buffer of its clock gate within
+# SMC_ECO_SINK_REACH_UM to the nearest such leaf net with room, at most three added flops a leaf. The cone step
+# places added flops by their logic, and on ECO 3 fifteen of the drop counter's flops lay 48 to 75 um from every
+# leaf buffer of their gate: hung on those leaves three a leaf, the far pins' clock slew was still 70.4 ps at TT
+# (an extraction of that database read by STA, runs/eco_3.rst). Flops farther than the reach therefore get a leaf
+# buffer of their own, as the base's repair step gives a far register clock pin. Moving the flops beside their
+# buffers instead (ECO 3) left 215 markers after three route rounds. The step routes the nets whose pins changed.
+# Step hold, by the extraction of that result, inserts hold buffers, legalizes only them and routes the nets
+# that they change; with no hold miss it writes the database as it came.
 set_thread_count $::env(SMC_THREADS)
 source $::env(SMC_PLATFORM)/liberty_suppressions.tcl
 
@@ -83,25 +87,49 @@ if {$::env(SMC_HOLD_STEP) eq "rehang"} {
   set added [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added]
   set pins_before [net_pins $block]
   set cells_before [cell_places $block]
-  set taken {}
-  set moved 0
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(SMC_ECO_SINK_REACH_UM) * $units}]
+  set cluster_reach [expr {20 * $units}]
+  set cluster_size 16
+
+  # each added flop's nearest leaf buffer of its clock gate, by the buffer's place
+  set near {}
+  set far {}
   foreach inst $added {
     set clock [[$inst findITerm CLK] getNet]
     set root [tree_root $clock]
     lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 0
+    set leaves {}
     foreach {net sinks} [leaf_nets $root] {
-      set name [$net getName]
-      if {[dict exists $taken $name] && [dict get $taken $name] >= $limit} continue
       set place [driver_place $net]
       if {$place eq ""} continue
       lassign $place driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+      lappend leaves [list $net [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    }
+    if {[llength $leaves] == 0} {
+      utl::error FLW 992 "no leaf net of [$root getName] for [$inst getName]"
+    }
+    set leaves [lsort -integer -index 1 $leaves]
+    if {[lindex $leaves 0 1] <= $reach} {
+      lappend near [list $inst $root $leaves]
+    } else {
+      lappend far [list $inst [lindex $leaves 0 0] [lindex $leaves 0 1]]
+    }
+  }
+
+  # a flop with a leaf buffer of its gate within reach hangs on the nearest such leaf that has room
+  set taken {}
+  set moved 0
+  foreach entry $near {
+    lassign $entry inst root leaves
+    set clock [[$inst findITerm CLK] getNet]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net distance
+      if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $limit} continue
+      set best $net
+      set best_distance $distance
+      break
     }
     if {$best eq ""} {
       utl::error FLW 992 "no leaf net of [$root getName] with room for [$inst getName]"
@@ -113,12 +141,69 @@ if {$::env(SMC_HOLD_STEP) eq "rehang"} {
       incr moved
     }
     utl::info FLW 993 [format "%s: leaf %s, its buffer %.1f um away" [$inst getName] [$best getName] \
-      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+      [expr {double($best_distance) / $units}]]
   }
-  utl::info FLW 994 "$moved of [llength $added] added flops moved to another leaf net"
+
+  # Flops farther than that from every leaf buffer of their gate are grouped by the nearest leaf buffer's
+  # input net and by place (within 20 um of a group's first flop, 16 a group), and each group gets a leaf
+  # buffer of its own: that leaf buffer's master, fed from its input net, at the group's centre. This is the
+  # base tree's own cure for a far sink (the repair step's buffer beside a far register clock pin).
+  set groups {}
+  foreach entry $far {
+    lassign $entry inst leaf distance
+    lassign [$inst getLocation] x y
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_feed group_master seed_x seed_y members
+      if {$group_feed ne $feed || [llength $members] >= $cluster_size} continue
+      if {abs($seed_x - $x) + abs($seed_y - $y) > $cluster_reach} continue
+      lappend members $inst
+      lset groups $index [list $group_feed $group_master $seed_x $seed_y $members]
+      set joined 1
+      break
+    }
+    if {!$joined} {
+      lappend groups [list $feed [$leaf_buffer getMaster] $x $y [list $inst]]
+    }
+    utl::info FLW 993 [format "%s: nearest leaf buffer %s %.1f um away, beyond reach" [$inst getName] \
+      [$leaf_buffer getName] [expr {double($distance) / $units}]]
+  }
+  set number 0
+  foreach group $groups {
+    lassign $group feed master seed_x seed_y members
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "clkbuf_eco_sink_$number"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_eco_sink_$number"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach inst $members {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $net
+      incr moved
+    }
+    utl::info FLW 995 "$name ([$master getName]) fed from [$feed getName]: [llength $members] added flops"
+    incr number
+  }
+  global_connect
+  utl::info FLW 994 "$moved of [llength $added] added flops moved to another leaf net, $number new leaf buffers"
   if {$moved > 0} {
     remove_fillers
     global_route -start_incremental
+    if {$number > 0} {
+      place_changed $block $cells_before
+    }
     reroute_changed $block $pins_before $::env(SMC_REPORTS)/eco_rehang_drc $cells_before 0
   }
   write_db $::env(SMC_OUTPUT_ODB)
