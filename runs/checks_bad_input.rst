@@ -82,3 +82,22 @@ With one name swapped (``_36318_`` left out, ``_99999_`` added), it failed with 
 ``--write`` then rewrote the copy's list (the register patterns kept), after which the same report passed, and
 ``signoff validate`` read the rewritten copy. A report with no count of removed cells failed with ``no count of
 removed cells``.
+
+Bench: ing_tready held low through a core reset
+-----------------------------------------------
+
+Session 7. In revision B's first sign-off of ECO 4 (``runs/eco_4.rst``), gate simulation of the final netlist
+failed every run of initial seed 2 at 5.42 ns, in the power-up reset: ``ing_tready rose again while core_rst_n was
+low``. Both resets are low from the first edge there, and until the MAC reset has passed its synchronizer the MAC
+side's registers hold their power-up values; the interface specification (Resets, MAC reset alone) lets
+``ing_tready`` fall only two to three MAC cycles after ``mac_rst_n`` falls. The bench armed the check on the first low
+``ing_tready`` it saw, so a power-up value that fell and rose before the MAC reset acted failed it. The bench now
+arms the check only once ``mac_rst_n`` has been low for ``MacResetEdges`` MAC edges (``mac_side_reset``), which first
+happens in the power-up reset; the mid-traffic resets are judged as before.
+
+With that bench, ``signoff run --only gatesim,bench`` passed on both revisions' final databases (24 of 24 gate runs
+each). The check was then run once on a bad design: a copy of the RTL whose ``ready_next`` in ``smc_ing_write`` no
+longer holds ``ing_tready`` low during the flush request (``~flush_request &`` removed), with run ``resets``::
+
+   resets       FAIL    0.35 s  BENCH FAIL cycle 29846 (37348.140 ns): ing_tready rose again while core_rst_n was low
+   0 of 1 runs pass in .353545995 s

@@ -151,6 +151,7 @@ module smc_tb;
   bit mac_release_check = 1'b0;
   bit flush_watch = 1'b0;
   bit flush_low = 1'b0;
+  bit mac_side_reset = 1'b0;
   int flush_edges = 0;
 
   bit guard_active = 1'b1;
@@ -839,7 +840,12 @@ module smc_tb;
     if (!mac_rst_n && mac_low_edges >= MacResetEdges && ing_tready !== 1'b0)
       fail($sformatf("ing_tready high %0d MAC cycles after mac_rst_n fell", mac_low_edges));
     // flush after a core reset
-    if ((flush_watch || !core_rst_n) && ing_tready === 1'b0)
+    // At power-up both resets are low from the first edge, and until the MAC reset has reached the MAC side's
+    // registers (two to three MAC cycles, interface specification, MAC reset alone) they hold their power-up
+    // values, so ing_tready may fall and rise there. A low ing_tready arms the check only from then on.
+    if (!mac_rst_n && mac_low_edges >= MacResetEdges)
+      mac_side_reset = 1'b1;
+    if ((flush_watch || !core_rst_n) && ing_tready === 1'b0 && mac_side_reset)
       flush_low = 1'b1;
     if (!core_rst_n && flush_low && ing_tready !== 1'b0)
       fail("ing_tready rose again while core_rst_n was low");
