@@ -357,14 +357,61 @@ and reset and configuration sequence. What differs:
 
 * register 0x004E reads ``LATE_ROWS_DROPPED`` (16 bits, saturating) in revision B and 0 in revision A, and late
   sections of the slot last handed off merge their rows from the compile point plus two;
-* the scan chains: revision B adds 25 registers to existing chains, which then hold at most 372 flops (ECO 3's
-  edit step), against 355 in revision A; chain ports and clocks are unchanged;
-* the cells: 269 added (the change's logic and registers, and repair and hold buffers), 24 removed, none of the
-  base's cells moved or resized, by the flow's count in ECO 3.
+* the scan chains: revision B adds 25 registers to existing chains, which then hold at most 372 flops (chain 7,
+  which no longer inverts), against 355 in revision A; chain ports and clocks are unchanged;
+* the cells: 267 added (225 gates and 25 registers of the change, one leaf clock buffer for the drop counter's
+  flops, and 16 repair and hold buffers), 24 removed, none of the base's cells moved or resized (``make eco``'s
+  count, ECO 4, ``runs/eco_4.rst``);
+* the clock tree: one added leaf buffer, ``clkbuf_eco_sink_0``, on the same branch of ``u_regs``'s clock gate
+  as the leaf buffers beside it. The insertion delays move by at most 3.2 ps (table below), and the block's port
+  timing and its budgets are those of revision A.
 
-Revision B's views are built by ``make handoff`` from the ECO's final database. Its timing, insertion delays,
-power and IR drop are not given here, because no final database of revision B has been signed off (see `Open
-items`_).
+.. list-table:: Revision B's insertion delays, in ps (``clock_latency.txt`` of its hand-off views, ECO 4)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest sink
+     - Register mean
+     - Latest sink
+   * - core_clk
+     - SS
+     - 194.6
+     - 288.6
+     - 324.5
+   * - mac_clk
+     - SS
+     - 185.0
+     - 201.5
+     - 255.9
+   * - core_clk
+     - TT
+     - 143.0
+     - 210.6
+     - 239.0
+   * - mac_clk
+     - TT
+     - 134.6
+     - 147.0
+     - 192.7
+   * - core_clk
+     - FF
+     - 113.1
+     - 166.4
+     - 194.6
+   * - mac_clk
+     - FF
+     - 105.8
+     - 116.4
+     - 157.0
+
+Revision B's figures from its own sign-off (ECO 4's database, ``runs/eco_4.rst``): setup +8.3 ps at SS on the core
+reset port's path, as revision A; hold +12.1 ps at FF; clock slew at most 47.5 ps at TT; block power 26.17 mW;
+static IR drop 0.97% on VDD, so what is left for the chip is about revision A's. With the board's BUFx4 on the clock
+port, ``make tree-report`` gave a register mean of 314.0 ps, a latest register of 343.1 ps (limit 350) and a
+register skew of 62.3 ps at SS. The hand-off netlist read with its SPEF gave setup +8.3 ps and hold +21.0 ps at SS
+in functional mode. ``make handoff`` builds revision B's views into ``build/handoff/eco`` from the ECO's final
+database.
 
 Open items
 ----------
