@@ -13,3 +13,18 @@ smc-base,setup_slack_ns,0.008321
 smc-base,synth_cells,40570
 smc-base,timed_endpoints,24665
 smc-base,wire_length_um,349326
+smc-eco,bench_merge_cycles,112
+smc-eco,cell_area_um2,5916.97
+smc-eco,core_area_um2,14684
+smc-eco,die_area_um2,15226.6
+smc-eco,eco_cells,267
+smc-eco,excepted_endpoints,86
+smc-eco,exceptions,17
+smc-eco,hold_slack_ns,0.012129
+smc-eco,max_delays_ns,1
+smc-eco,period_ns,1.25
+smc-eco,power_mw,26.1726
+smc-eco,setup_slack_ns,0.008262
+smc-eco,synth_cells,40652
+smc-eco,timed_endpoints,24765
+smc-eco,wire_length_um,353187
