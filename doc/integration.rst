@@ -416,8 +416,9 @@ database.
 Open items
 ----------
 
-Revision A is signed off. Sign-off 5 gave ``SIGNOFF PASS`` on route 5, and every one of the project's own checks
-passed.
+Both revisions are signed off. ``signoff run --release`` gave ``SIGNOFF PASS`` on revision A (route 5's database)
+and on revision B (ECO 4's database), and every one of the project's own checks passed on each (sign-off 7,
+``runs/signoff_7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -427,19 +428,13 @@ passed.
      - Figure (run)
      - Effect on integration
    * - Hold margin
-     - +12.2 ps at FF inside the block (sign-off 5).
+     - +12.2 ps at FF inside the block in revision A, +12.1 ps in revision B (sign-off 7).
      - Flat timing at the top can read hold inside a block a few ps worse than the block alone, so the chip's flat
        analysis must cover the block's hold paths.
    * - SRAM layout
      - The GDS holds empty ``fakeregfile_128x64`` cells.
      - The memory's layout must be merged at the top before DRC and LVS there.
-   * - Revision B
-     - Not signed off. ECO 3's database before its last two stages failed sign-off on hold (-19.1 ps at FF) and
-       clock slew (68.5 ps at TT) at the added drop counter's flops; with the rehang and hold stages the flow's repair reads
-       setup +9.9 ps at SS and hold +10.9 ps at FF, but that run's route did not end, so there is no final
-       database of it yet (``runs/eco_3.rst``).
-     - Revision B's views, timing figures and insertion delays follow its sign-off; until then integrate
-       revision A.
    * - Release 1.0
-     - Not made: ``signoff run --release`` has not run on either revision.
-     - The views of revision A are from its signed-off database (sign-off 5, repeated by sign-off 6).
+     - Sign-off 7's release run, ``make signoff`` from a clean checkout, rebuilds both revisions from the RTL and
+       signs both off; its outcome is in ``runs/signoff_7.rst``.
+     - The views of each revision are built by ``make handoff`` from its signed-off final database.

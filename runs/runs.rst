@@ -243,3 +243,21 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - as route 5
      - signoff_6
+   * - ECO 4, rehang with a leaf buffer for the far flops, on ECO 3's repaired database
+     - routed, hold round, final; SIGNOFF PASS smc-eco (sign-off 7)
+     - +10.0 / +161.3 (final stage); +8.3 at SS (sign-off)
+     - 0 / 0
+     - +21.0 / +12.1 (final stage); +12.1 at FF (sign-off)
+     - 0
+     - 0 markers
+     - not measured
+     - eco_4
+   * - Sign-off 7: both revisions in the working checkout, and the release run from a clean checkout
+     - SIGNOFF PASS smc-base and smc-eco with --release
+     - +8.3 / +8.3 (A / B, sign-off)
+     - 0
+     - +12.2 / +12.1 at FF (A / B, sign-off)
+     - 0
+     - 0 markers
+     - as route 5 / ECO 4
+     - signoff_7
