@@ -417,8 +417,8 @@ Open items
 ----------
 
 Both revisions are signed off. ``signoff run --release`` gave ``SIGNOFF PASS`` on revision A (route 5's database)
-and on revision B (ECO 4's database), and every one of the project's own checks passed on each (sign-off 7,
-``runs/signoff_7.rst``).
+and on revision B (ECO 4's database) in sign-off 7 (``runs/signoff_7.rst``), and every one of the project's own
+checks passed on each (revision A's in sign-off 5 on the same database content, revision B's in sign-off 7).
 
 .. list-table::
    :header-rows: 1

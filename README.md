@@ -11,8 +11,9 @@ read back on a status stream. The block is built flat in ASAP7 with eleven 128x6
 ![routed layout: the FIFO SRAM on the west edge, lanes 0 to 4 each with a set-0 SRAM on the north edge and a set-1 SRAM on the south edge](runs/layout.png)
 
 Revision A, the base, and revision B, the late change built by ECO on revision A's routed database, are both
-**signed off**: `signoff run --release` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco`, and every one of the
-project's own checks passed on each (sign-off 7, `runs/signoff_7.rst`). Release 1.0 waits for the one `make signoff`
+**signed off**: `signoff run --release` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 7, `runs/signoff_7.rst`),
+and every one of the project's own checks passed on each (revision A's in sign-off 5 on the same database content,
+revision B's in sign-off 7). Release 1.0 waits for the one `make signoff`
 from a clean checkout (sign-off 7's release run, at commit eeaf5f3), which had not ended when these figures were
 written. See [Status](#status).
 
