@@ -24,3 +24,9 @@ failed at the first readback::
 A second altered copy, which asked for four free expander queue entries instead of three before the parser reads
 a section's last word, matched in workload and forward, because no run fills the queue that far. It was not kept
 as a test.
+
+Session 7, commit e0b294a (the bench's reset check changed in eeaf5f3; the RTL is unchanged): ``make
+compare-first`` matched on all twelve runs again, for example::
+
+   compare resets: 31184 cycles equal
+   compare ingress: 24372 cycles equal
