@@ -49,5 +49,7 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit eeaf5f3, with its build folder a link to an
-empty folder, started at 18:35 and had rebuilt revision A to GDS (its backend) by 20:00; its ECO and sign-offs were
-still running when this record was written.
+empty folder, started at 18:35. It rebuilt revision A to GDS by 20:00, then ran ``make eco``: cones 424 s, edit
+3,955 s, repair 1,854 s, rehang 1,725 s (the same leaf buffer, ``clkbuf_eco_sink_0`` with 15 added flops, and 20
+of 25 flops moved), and the hold round's repair read the same figures as ECO 4's (hold +1.5 ps at FF before, one
+hold buffer, +11.6 ps after). At 22:37 its hold round was routing, and the sign-offs and own checks had not run.
