@@ -435,6 +435,6 @@ checks passed on each (revision A's in sign-off 5 on the same database content, 
      - The GDS holds empty ``fakeregfile_128x64`` cells.
      - The memory's layout must be merged at the top before DRC and LVS there.
    * - Release 1.0
-     - Sign-off 7's release run, ``make signoff`` from a clean checkout, rebuilds both revisions from the RTL and
-       signs both off; its outcome is in ``runs/signoff_7.rst``.
+     - Commit eeaf5f3: ``make signoff`` from its clean checkout rebuilt and signed off both revisions, every own
+       check passing (sign-off 7).
      - The views of each revision are built by ``make handoff`` from its signed-off final database.

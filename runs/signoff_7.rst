@@ -52,4 +52,18 @@ Release run
 empty folder, started at 18:35. It rebuilt revision A to GDS by 20:00, then ran ``make eco``: cones 424 s, edit
 3,955 s, repair 1,854 s, rehang 1,725 s (the same leaf buffer, ``clkbuf_eco_sink_0`` with 15 added flops, and 20
 of 25 flops moved), and the hold round's repair read the same figures as ECO 4's (hold +1.5 ps at FF before, one
-hold buffer, +11.6 ps after). At 22:37 its hold round was routing, and the sign-offs and own checks had not run.
+hold buffer, +11.6 ps after), final and count (267 added, none resized or moved, 24 removed). Then both
+sign-offs, with ``--record``::
+
+   SIGNOFF PASS smc-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS smc-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the same figures as the working checkout's runs above (the ``runs/signoff.csv`` it wrote equals the committed
+one), and every own check of both revisions passed::
+
+   floorplan-check pass, tree-report pass, xcheck pass, scan-sim pass, slvt-check pass, idle-power pass,
+   gate-check pass
+   revision B: tree-report pass, xcheck pass, scan-sim pass, slvt-check pass, idle-power pass, gate-check pass
+
+The run ended at about 00:00. Release 1.0 is commit eeaf5f3: one ``make signoff`` from its clean checkout rebuilt
+and signed off both revisions, and ``signoff run --release`` passed on each at that commit's content.

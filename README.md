@@ -13,9 +13,8 @@ read back on a status stream. The block is built flat in ASAP7 with eleven 128x6
 Revision A, the base, and revision B, the late change built by ECO on revision A's routed database, are both
 **signed off**: `signoff run --release` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 7, `runs/signoff_7.rst`),
 and every one of the project's own checks passed on each (revision A's in sign-off 5 on the same database content,
-revision B's in sign-off 7). Release 1.0 waits for the one `make signoff`
-from a clean checkout (sign-off 7's release run, at commit eeaf5f3), which had not ended when these figures were
-written. See [Status](#status).
+revision B's in sign-off 7). **Release 1.0 is commit eeaf5f3**: `make signoff` from a clean checkout of it rebuilt both revisions from the RTL
+and signed both off with every own check passing (sign-off 7's release run). See [Status](#status).
 
 ## Targets and results
 
@@ -79,8 +78,11 @@ sign-off had failed gate simulation at power-up on a bench fault, which was corr
 `make handoff` builds the views of both revisions (`doc/integration.rst`, which gives revision B's insertion delays
 and chains).
 
-Release 1.0 is not made yet: it waits for sign-off 7's release run, `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of eeaf5f3, which rebuilds both revisions from the RTL and signs both off.
+Release 1.0 is commit eeaf5f3. Sign-off 7's release run, `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of it, rebuilt revision A to GDS and revision B by `make eco` (267 cells added, the same at every stage as
+ECO 4), gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco`, and passed every own check of both revisions
+(`runs/signoff_7.rst`). Open: nothing in `signoff/pending`; the items listed in the integration note's open items
+(SRAM layout, hold margin at the top) are for the chip.
 
 ## Layout of the repository
 
