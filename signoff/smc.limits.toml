@@ -98,3 +98,9 @@ max = 112
 figure = "die_area_um2"
 min = 15226
 max = 15227
+
+# standard-cell power on the workload, at least 10% below the first release's 2.976 mW
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 2.68

@@ -55,7 +55,12 @@ documents. The SRAM has a typical-only Liberty, so figures that rest on it are e
 The RTL is frozen at the content of commit 5df4c45 (`rtl/` has not changed since). At the frozen RTL, synthesis
 gives 7,866.8 um2 of cells (Liberty), of which 3,089.8 um2 is the eleven SRAMs, and 54% gives a core of 153.198 x
 95.850 um and a die of 155.358 x 98.010 um. The clock gate rules of the interface specification are assertions
-in `tests/assertions/`, a source of the design that synthesis does not read. `signoff/pending` is empty.
+in `tests/assertions/`, a source of the design that synthesis does not read. The specification's limits now hold a
+power goal, `cell_power_mw` (standard-cell power on the workload, `power_mw - macro_power_mw`, at most 2.68 mW),
+which release 1.0's tree misses at 2.976 mW: it stands open in `signoff/pending` for both revisions, so that
+`signoff run` on release 1.0's tree gives SIGNOFF OPEN on that goal alone. The bench (`tb/`, `tests/cases/`) and
+the power bench and measurement in `tests/power/` (except `clock_breakdown.tcl`) are locked with the limits, as
+released in 1.0.
 
 Revision A is signed off. `signoff run --release` on route 5's database at commit eeaf5f3 gave `SIGNOFF PASS
 smc-base: 30 passed` (frozen, antenna, rebuilt and levels not applicable), with record and faults among the passed.
@@ -81,7 +86,7 @@ and chains).
 Release 1.0 is commit eeaf5f3. Sign-off 7's release run, `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of it, rebuilt revision A to GDS and revision B by `make eco` (267 cells added, the same at every stage as
 ECO 4), gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco`, and passed every own check of both revisions
-(`runs/signoff_7.rst`). Open: nothing in `signoff/pending`; the items listed in the integration note's open items
+(`runs/signoff_7.rst`), each against the limits of its commit. Open on main: the power goal in `signoff/pending`; the items listed in the integration note's open items
 (SRAM layout, hold margin at the top) are for the chip.
 
 ## Layout of the repository
