@@ -670,7 +670,11 @@ Clock gates
 
 Each core unit (parser, expander, merge issue, each merge lane, builder and registers) has one clock gate beside the
 clock root, and every finer gate inside a unit takes the unit's enable into its own. The SRAM ports and the FIFO's end
-flags are gated by their accesses. A gate passes whole pulses of its clock (``core_clk``, or ``mac_clk`` for the FIFO's
+flags are gated by their accesses, and a lane's SRAM ports are accessed only in cycles in which the lane's enable is
+asserted. The unit's enable is therefore the OR of every enable in the unit. In the region-gated build the unit gate
+is a region gate: every finer gate of the unit, and each SRAM port gate of a lane, is clocked by its output, so a
+register's clock passes two gates. In the first release's build they take the ungated clock beside the unit gate.
+The FIFO's SRAM port gates and end flag gate take the ungated clocks in both builds. A gate passes whole pulses of its clock (``core_clk``, or ``mac_clk`` for the FIFO's
 write port and flags), so a gated clock is low whenever its clock is low. Every gate is open while its domain is in
 reset.
 
@@ -700,7 +704,8 @@ which ``tim_strobe`` is high, and a pass or clear starts at once because no row 
    * - Ingress FIFO
      - Never.
 
-A finer gate inside a unit is open only in cycles in which the unit's enable is asserted.
+A finer gate inside a unit is open only in cycles in which the unit's enable is asserted, so a region gate never
+stops a clock edge that a gate below it would pass.
 
 Revision B: late sections
 -------------------------

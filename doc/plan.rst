@@ -192,22 +192,90 @@ read pointer can step every core cycle, and launch skew of up to 80 ps lies outs
 one period keeps two steps from mixing at the MAC side.
 
 The core tree starts at one root buffer at the centre of the band between the SRAM rows, fed from the south pin.
-Each unit (parser, expander, issue control, each lane, builder, registers) has a unit clock gate, and every finer
-gate inside a unit takes the unit's enable into its own, so a clock pin has at most one gate between it and the
-root. There are 95 gates, 22 of them on SRAM ports. The tree builder relocates the gates towards their sinks, and
-its trunk reaches them through two level-one buffers and 17 leaf buffers. The builder balances the gated branches
-with chains of latency buffers between a leaf and a gate. The flow moves each chain below its gate, copied for each
-gate that shared it, so that it stops with its branch (runs/idle_power_3.rst). SRAM gates are taken out of the
-tree build and hung on their lane's branch one buffer above the lane's merge gate, so the SRAM clock leads the
-lane's registers, which covers the SRAM's hold. A register clock pin more than 60 um from its leaf buffer gets a
-BUFx4 of its own beside it, fed from the leaf's input. The core reset synchronizer, placed beside the root, is the
-only such pin.
+Two trees can be built on the same netlist. The region tree below is the design. The first release's tree, in
+which the tree builder clusters the sinks and places the gates, stays buildable for comparison and is described
+at the end of this section.
+
+Region tree
+~~~~~~~~~~~
+
+Each unit (parser, expander, merge issue, each lane, builder, registers) has one region gate, which is the unit's
+clock gate and stands beside the root. Every finer gate of the unit, its SRAM port gates included, is clocked by the
+region gate's output, so a register clock pin has two gates between it and the root. A finer gate takes the unit
+enable into its own enable, and an SRAM port is accessed only in cycles in which its unit is enabled, so the unit
+enable is the OR of every enable in the region and the region gate never stops a clock that a finer gate would
+pass. The FIFO's read side (54 flops and the read port gate of the FIFO SRAM) and the core reset synchronizer (2
+flops) stay on the ungated trunk. In idle the trunk therefore runs from the root to eleven cells beside it, and each
+region's wires stop with its gate.
+
+Every core register clock pin sees the same five levels: the root buffer, its region gate, a branch cell (a finer
+gate, or a balance buffer for the registers that the unit gate alone clocks), a leaf buffer and the pin. An SRAM
+clock pin is driven by its port gate at the branch level, without a leaf buffer, so it leads its lane's registers by
+one leaf stage, which covers the SRAM's hold. Any delay that balances one branch against another is added below its
+region gate, where it stops with the branch.
+
+Leaves are clustered per branch from the sinks' places. A cluster is closed when its pin and wire load would pass
+24 fF or a sink would lie more than 12 um (Manhattan) from its centre, and its leaf buffer stands at the centre. The
+leaf is a BUFx4 up to 12 fF, else a BUFx6f, both SLVT, which keeps a leaf's slew near 40 ps at TT with room for
+the late change's flops (about 1 fF each). No dummy loads are used. The branch cell stands at the centre of its
+leaves, and gate cells are sized by their load (ICGx3 to ICGx8DC). The trunk and the region wires are routed on
+M5 and M6 with a double-width, double-spacing rule, the leaves on M2 to M4.
+
+The region gates cost insertion delay and skew that the merge loop and the ports need. Estimates from Liberty at
+SS with 30 ps input slew, and from the region wire of up to 60 um, give this budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First release (ps)
+     - Region tree (ps)
+   * - Pin to root buffer output
+     - BUFx8 LVT root
+     - 60 (BUFx16f SLVT)
+   * - Trunk above the gates
+     - two buffer levels (BUFx8, BUFx12 LVT) and latency chains
+     - none
+   * - Region gate and region wire
+     - none
+     - 55 (ICGx8DC SLVT, 35 to 50 fF)
+   * - Finer gate
+     - 150 (ICGx1 RVT at 20 fF)
+     - 35 (ICGx5 SLVT at 15 fF)
+   * - Levels below the gates
+     - one or two (BUFx8, BUFx12 LVT)
+     - one leaf, 45 (BUFx6f SLVT at 24 fF)
+   * - Insertion at SS
+     - 341 (route 5, extracted)
+     - about 200 before wire detours
+
+The region gate is paid for by removing the trunk's buffer levels and by stronger and faster cells in the tree.
+Its budget leaves room up to the 345 ps target and the 75 ps of skew. About 300 tree cells in SLVT add under 1% to
+the share. Skew within a region comes only from leaf load and wire, and every region is built alike, so the
+branches that the merge loop joins (a lane's SRAMs and registers, the builder's reads of a lane) differ by wire
+alone. The tree is judged at the clock tree stage with placement wires, by the tree report and both power
+measurements, before it is routed.
+
+First release's tree
+~~~~~~~~~~~~~~~~~~~~
+
+The unit gates and every finer gate hang on the trunk side by side, so a clock pin has one gate. The tree builder
+relocates the gates towards their sinks, and its trunk reaches them through two level-one buffers and 17 leaf
+buffers. The builder balances the gated branches with chains of latency buffers between a leaf and a gate. The flow
+moves each chain below its gate, copied for each gate that shared it, so that it stops with its branch
+(runs/idle_power_3.rst). SRAM gates are taken out of the tree build and hung on their lane's branch one buffer above
+the lane's merge gate. A register clock pin more than 60 um from its leaf buffer gets a BUFx4 of its own beside it,
+fed from the leaf's input. The builder's leaves hold about seven sinks each, with 527 dummy loads.
+
+Idle
+~~~~
 
 In idle 56 core flops run without a gate: the FIFO's read side (54), which must see a message's write pointer,
 and the core reset synchronizer (2). The 42 MAC flops of the ingress writer and the FIFO's write side run too.
 Every other flop sits behind a gate that is closed in idle apart from the builder's, the issue control's and the
-lanes' gates, in the cycles that the interface specification lists. Idle power is then set mostly by the ungated
-trunk to the 95 gates.
+lanes' gates, in the cycles that the interface specification lists. In the first release's tree idle power is
+then set mostly by the ungated trunk to the 95 gates. In the region tree it is set by the root, the region gates'
+clock pins, the FIFO read side and the MAC tree.
 
 The merge loop needs skew and the ports need insertion delay within the targets, and revision B and the chip
 take some of both. Revision B's added flops hang on existing leaf buffers of the frozen tree, a few fF on a leaf
