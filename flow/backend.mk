@@ -1,4 +1,6 @@
-BACKEND_DIR := $(CURDIR)/build/backend
+# the first release's tree, or the region tree (plan, Clocks), each in a folder of its own
+SMC_TREE ?= first
+BACKEND_DIR := $(CURDIR)/build/backend$(if $(filter region,$(SMC_TREE)),-region)
 BACKEND_LOGS := $(BACKEND_DIR)/logs
 BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_THREADS := 8
@@ -29,8 +31,13 @@ backend: cts global-route route route-repair final gds tree-report power-sources
 
 cts: $(BACKEND_DIR)/4_cts.odb
 
-$(BACKEND_DIR)/4_cts.odb: $(PLACED_ODB) flow/clock.tcl sdc/smc_func.sdc
-	$(call backend_openroad,clock.tcl,4_cts,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_CLOCK_SINK_REACH_UM=60)
+# a region tree's leaf is closed at this load or reach
+CLOCK_LEAF_LOAD_FF ?= 24
+CLOCK_LEAF_REACH_UM ?= 20
+
+$(BACKEND_DIR)/4_cts.odb: $(PLACED_ODB) flow/clock.tcl flow/clock_first.tcl sdc/smc_func.sdc
+	$(call backend_openroad,clock.tcl,4_cts,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_CLOCK_SINK_REACH_UM=60 \
+	  SMC_TREE=$(SMC_TREE) SMC_LEAF_LOAD_FF=$(CLOCK_LEAF_LOAD_FF) SMC_LEAF_REACH_UM=$(CLOCK_LEAF_REACH_UM))
 
 global-route: $(BACKEND_DIR)/5_1_grt.odb
 

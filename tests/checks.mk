@@ -40,3 +40,17 @@ GATE_RTL ?= rtl
 
 gate-check:
 	tests/gates/gate_check.sh $(GATE_RTL) $(CHECKS_DIR)/gate-check $(BENCH_TESTS)
+
+# the clock network's power by kind of cell, from the activity of both idle-power runs
+.PHONY: clock-breakdown
+
+clock-breakdown:
+	for run in idle workload; do \
+	  env SMC_PLATFORM=$(FLOW_HOME)/platforms/asap7 SMC_LIBS="$(POWER_LIBS)" SMC_ODB=$(POWER_ODB) SMC_SPEF=$(POWER_SPEF) \
+	    SMC_SDC=sdc/smc_func.sdc SMC_SCOPE=$(POWER_SCOPE) SMC_ACTIVITY=$(POWER_DIR)/$$run.vcd \
+	    openroad -threads 4 -no_init -exit tests/power/clock_breakdown.tcl > $(POWER_DIR)/$$run.breakdown.log 2>&1 \
+	    || { tail -5 $(POWER_DIR)/$$run.breakdown.log; exit 1; }; \
+	  test -f $(POWER_DIR)/$$run.vcd || { echo "clock-breakdown: no activity $(POWER_DIR)/$$run.vcd"; exit 1; }; \
+	  grep -q '^breakdown:' $(POWER_DIR)/$$run.breakdown.log || { echo "clock-breakdown: no breakdown for $$run"; exit 1; }; \
+	  echo "$$run:"; grep '^breakdown:' $(POWER_DIR)/$$run.breakdown.log; \
+	done

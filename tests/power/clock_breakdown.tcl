@@ -25,6 +25,9 @@ proc gated {inst} {
   }
   set result 0
   set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
   if {$input ne "NULL" && [$input getNet] ne "NULL"} {
     set driver [[$input getNet] getFirstOutput]
     if {$driver ne "NULL"} {
@@ -49,10 +52,16 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^(clkbuf|delaybuf|latency)} $name]} {
     set domain [expr {[string match *mac_clk* $name] ? "mac_clk" : "core_clk"}]
     set place [expr {[gated $inst] ? "below clock gates" : "ungated"}]
-    set role [expr {[regexp {^(delaybuf|latency)} $name] ? "latency buffers" : "tree buffers"}]
+    if {[regexp {^(delaybuf|latency)} $name]} {
+      set role "latency buffers"
+    } elseif {[string match clkbuf_leaf_* $name]} {
+      set role "leaf buffers"
+    } else {
+      set role "tree buffers"
+    }
     set kind "$domain $role, $place"
   } elseif {[string match ICG* $cell]} {
-    set kind "clock gates"
+    set kind [expr {[gated $inst] ? "clock gates, below clock gates" : "clock gates"}]
   } else {
     continue
   }
