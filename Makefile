@@ -7,6 +7,7 @@ CONFIG := signoff/smc.toml
 all: ci
 
 include tests/cases/cases.mk
+include rtl/region/region.mk
 include tb/bench.mk
 include flow/flow.mk
 -include flow/backend.mk

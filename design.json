@@ -1,6 +1,7 @@
 {
   "top": "smc",
   "files": [
+    "rtl/smc_tree_pkg.sv",
     "rtl/smc_clock_gate.sv",
     "rtl/smc_sync.sv",
     "rtl/smc_reset_sync.sv",

@@ -176,7 +176,7 @@ module smc_build #(
   );
 
   smc_clock_gate u_prepare_gate (
-    .clk        (clk),
+    .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable     (unit_enable & (refresh_q != 3'd0)),
     .reset      (reset),
     .test_enable(scan_en),
@@ -187,7 +187,7 @@ module smc_build #(
   generate
     for (g = 0; g < 2; g++) begin : g_set
       smc_clock_gate u_table_gate (
-        .clk        (clk),
+        .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
         .enable     (unit_enable & table_pending_q[1] & (pass_set_q == g[0])),
         .reset      (reset),
         .test_enable(scan_en),
@@ -195,7 +195,7 @@ module smc_build #(
       );
 
       smc_clock_gate u_tracker_gate (
-        .clk        (clk),
+        .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
         .enable     (unit_enable & (span_started_q[g] | merge_write[g])),
         .reset      (reset),
         .test_enable(scan_en),

@@ -179,7 +179,7 @@ module smc_expand #(
   );
 
   smc_clock_gate u_decode_gate (
-    .clk        (clk),
+    .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable     (unit_enable & pop),
     .reset      (reset),
     .test_enable(scan_en),
@@ -187,7 +187,7 @@ module smc_expand #(
   );
 
   smc_clock_gate u_row_gate (
-    .clk        (clk),
+    .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable     (unit_enable & load_row),
     .reset      (reset),
     .test_enable(scan_en),
@@ -275,7 +275,7 @@ module smc_expand #(
       end
 
       smc_clock_gate u_entry_gate (
-        .clk        (clk),
+        .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
         .enable     (unit_enable & (entry_write[e] | entry_shift[e])),
         .reset      (reset),
         .test_enable(scan_en),

@@ -60,7 +60,7 @@ module smc_lane (
   );
 
   smc_clock_gate u_new_gate (
-    .clk        (clk),
+    .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable     (lane_enable & merge_take),
     .reset      (reset),
     .test_enable(scan_en),
@@ -68,7 +68,7 @@ module smc_lane (
   );
 
   smc_clock_gate u_merge_gate (
-    .clk        (clk),
+    .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable     (lane_enable & merge_valid_q),
     .reset      (reset),
     .test_enable(scan_en),
@@ -76,7 +76,7 @@ module smc_lane (
   );
 
   smc_clock_gate u_writeback_gate (
-    .clk        (clk),
+    .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable     (lane_enable & merge_loaded_q),
     .reset      (reset),
     .test_enable(scan_en),
@@ -84,7 +84,7 @@ module smc_lane (
   );
 
   smc_clock_gate u_conflict_gate (
-    .clk        (clk),
+    .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable     (lane_enable & merge_valid_q),
     .reset      (reset),
     .test_enable(scan_en),
@@ -92,7 +92,7 @@ module smc_lane (
   );
 
   smc_clock_gate u_partial_gate (
-    .clk        (clk),
+    .clk        (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable     (lane_enable & conflict_valid_q),
     .reset      (reset),
     .test_enable(scan_en),
@@ -111,12 +111,12 @@ module smc_lane (
       assign write_data[s] = merge_q & ~{64{write_clear[s]}};
 
       smc_ram u_ram (
-        .read_clk     (clk),
+        .read_clk     (smc_tree_pkg::RegionGates ? unit_clk : clk),
         .read_reset   (reset),
         .read_enable  (lane_enable & read_enable[s]),
         .read_address (read_address[s]),
         .read_data    (read_data[s]),
-        .write_clk    (clk),
+        .write_clk    (smc_tree_pkg::RegionGates ? unit_clk : clk),
         .write_reset  (reset),
         .write_enable (lane_enable & write_enable[s]),
         .write_address(write_address[s]),

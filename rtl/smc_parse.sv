@@ -280,7 +280,7 @@ module smc_parse (
   assign fifo_read = fifo_valid & sec_room & ~stall & ~pop_block;
 
   smc_clock_gate u_word_gate (
-    .clk         (clk),
+    .clk         (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable      (unit_enable & fifo_read),
     .reset       (reset),
     .test_enable (scan_en),
@@ -602,7 +602,7 @@ module smc_parse (
 
   // message registers
   smc_clock_gate u_header_gate (
-    .clk         (clk),
+    .clk         (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable      (unit_enable & consume & (in_header | in_cplane | in_sections)),
     .reset       (reset),
     .test_enable (scan_en),
@@ -650,7 +650,7 @@ module smc_parse (
   assign clear_extensions = in_cplane | role_hi[ROLE_FIRST] | role_next[ROLE_FIRST];
 
   smc_clock_gate u_section_gate (
-    .clk         (clk),
+    .clk         (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable      (unit_enable & consume & (in_cplane | in_sections)),
     .reset       (reset),
     .test_enable (scan_en),
@@ -847,7 +847,7 @@ module smc_parse (
   assign ev_seq_entry = ev_seq_entry_q;
 
   smc_clock_gate u_sequence_gate (
-    .clk         (clk),
+    .clk         (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable      (unit_enable & (seq_check_q | (eaxc_written != 8'd0))),
     .reset       (reset),
     .test_enable (scan_en),
@@ -896,7 +896,7 @@ module smc_parse (
   end
 
   smc_clock_gate u_config_gate (
-    .clk         (clk),
+    .clk         (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable      (unit_enable & consume & (in_header | in_config)),
     .reset       (reset),
     .test_enable (scan_en),

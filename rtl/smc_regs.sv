@@ -127,7 +127,7 @@ module smc_regs (
   assign config_load = unit_enable & write_access;
 
   smc_clock_gate u_config_gate (
-    .clk         (clk),
+    .clk         (smc_tree_pkg::RegionGates ? unit_clk : clk),
     .enable      (config_load),
     .reset       (reset),
     .test_enable (scan_en),
@@ -193,7 +193,7 @@ module smc_regs (
     logic counter_clk;
 
     smc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (smc_tree_pkg::RegionGates ? unit_clk : clk),
       .enable      (unit_enable & count_event[k]),
       .reset       (reset),
       .test_enable (scan_en),
@@ -218,7 +218,7 @@ module smc_regs (
     logic seq_clk;
 
     smc_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (smc_tree_pkg::RegionGates ? unit_clk : clk),
       .enable      (unit_enable & ev_seq_gap & (ev_seq_entry == 3'(e))),
       .reset       (reset),
       .test_enable (scan_en),
