@@ -8,7 +8,8 @@ leave_out=${3:-}
 for tool in iverilog vvp python3; do
     command -v $tool > /dev/null || { echo "xcheck: $tool not found"; exit 1; }
 done
-sources=$(ls "$rtl"/*.sv "$rtl"/sim/*.sv 2> /dev/null)
+# Icarus reads a package only ahead of the files that import it
+sources=$({ ls "$rtl"/*_pkg.sv; ls "$rtl"/*.sv | grep -v '_pkg\.sv$'; ls "$rtl"/sim/*.sv; } 2> /dev/null)
 [ -n "$sources" ] || { echo "xcheck: no sources in $rtl"; exit 1; }
 
 # Icarus reads no concurrent assertion, so files that hold only assertions are named and left out.
