@@ -129,3 +129,116 @@ been run.
      - high
      - The added word carries an abort flag, and the parser drops the message without decoding it.
      - ``resets``
+
+Region tree review
+------------------
+
+The plan's Clocks section as changed for the region tree was reviewed against the requirements alone, with
+concrete cases for idle to load, each reset alone, scan shift and revision B's flops on the frozen tree. Its
+findings C1 to C12 follow. Where a finding names behaviour that the interface specification already fixes, the fix
+column says so and the test column names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The FIFO read side and the core reset synchronizer, left on the ungated trunk without a region gate or a
+       branch cell, would clock up to 90 ps before the regions and cost setup and hold between the FIFO and the
+       parser. Their wires to the west edge run in idle.
+     - high
+     - Ungated registers take the same levels: a stand-in buffer beside the root in place of the region gate, a
+       region driver, a balance buffer, leaves. Regions are then balanced to the latest by delay below their gate
+       or stand-in. The FIFO read branch is counted in the idle breakdown.
+     - ``make tree-report`` at the clock tree stage (FIFO and synchronizer flops in the register skew),
+       ``make clock-breakdown`` on both runs (runs/clock_power_2.rst)
+   * - C2
+     - The strobe register sits behind the builder's gate, so a builder enable formed from its own registers would
+       never see the first strobe in idle. A status word waiting behind a closed registers gate would be offered
+       again.
+     - high
+     - Already in the design: the builder's enable takes ``tim_strobe`` from the port, and the registers' enable
+       takes every counter event and ``out_valid_q`` of the status output. The region gate has the unit's enable,
+       so nothing changes.
+     - ``idle`` (gate check: builder open in cycles 0 to 7 of each strobe), ``config``; ``make compare-first`` on
+       the region build (all twelve runs match)
+   * - C3
+     - A reset of one side alone that clears a Gray pointer in place would corrupt the crossing, and the port would
+       accept beats while the core is in reset.
+     - high
+     - Already in the interface specification (Resets): a core reset flushes the FIFO through a request and
+       acknowledge handshake, ``ing_tready`` is held low by a MAC-side reset that either reset asserts, and a MAC
+       reset ends the message in progress with an abort word. The region gates change no reset path.
+     - ``resets``, ``ingress``; ``make xcheck`` on the region build
+   * - C4
+     - If reset entered only the unit enable, registers behind finer gates would miss the synchronous reset. Open
+       SRAM port gates in reset could write rows.
+     - medium
+     - Every gate wrapper ORs its domain's reset into its enable, so both levels open in reset. An SRAM port gate's
+       clock pulses in reset, but the SRAM writes only with its write enable, which reset holds low.
+     - ``make xcheck`` on the region build (95 gates open at every rising edge in reset, no unknown after release),
+       ``resets``
+   * - C5
+     - Enables are not stated to be combinational. A registered unit enable would lose each unit's first edge, and
+       the first section after idle would take 11 edges against 9.
+     - medium
+     - Unit enables are formed combinationally from the previous cycle's registers and the ports, as the RTL has
+       them. Their paths to the region gates beside the root are timed as clock gating checks.
+     - ``window`` (``LATENCY_MAX`` at most 9) and ``make compare-first`` on the region build; gating check slack of
+       the ten region gates at the clock tree stage (runs/clock_power_2.rst)
+   * - C6
+     - The hit history in the merge issue and the forwarding registers in the lanes are behind different gates, so
+       a frozen history could select the wrong forward after a one-cycle gap.
+     - medium
+     - Unchanged by the region tree: the issue and the lanes already had separate unit gates with the same enables,
+       and the region gate is the unit gate.
+     - ``forward``, ``interleave``; ``make compare-first`` on the region build
+   * - C7
+     - The SRAM clock lead (one leaf stage) is not shown to cover hold at FF, the SRAM has a typical-only view, and
+       the plan does not say whether SRAM clock pins count in the skew target.
+     - medium
+     - The tree report keeps SRAM clock pins out of the register skew and reports their lead separately at SS and
+       FF. SRAM input hold is judged by sign-off at every corner with the macro's derate.
+     - ``make tree-report`` (SRAM lead), sign-off slack at FF
+   * - C8
+     - The budget was not worked through: levels assumed a 30 ps input slew, the east-edge regions lie farther than
+       60 um from the root, no skew figure was given, and on-chip variation on the uncommon paths between regions
+       was not counted.
+     - medium
+     - The plan's budget now gives the measured insertion of each region tree run at the clock tree stage, and
+       setup and hold between regions are read with the 5% derates of the constraints and reconvergence
+       pessimism removed.
+     - ``make tree-report`` at SS and FF, the stage's setup and hold (runs/clock_power_2.rst)
+   * - C9
+     - Hold of 6 ps at FF less the chip's 4 to 6 ps and revision B's leaf moves leaves nothing.
+     - medium
+     - The base keeps the plan's 6 ps at FF. Revision B is repaired by its own hold round and signed off at its own
+       6 ps, so its leaf moves do not stack on the base's margin.
+     - sign-off slack of each revision
+   * - C10
+     - Leaves are filled to 24 fF with no dummy loads, so revision B's flops on a leaf move it by about 4 ps, and
+       the ECO trial ran on the first release's tree.
+     - medium
+     - Revision B puts at most three flops on a leaf, and a flop with no leaf of its gate within 25 um gets a leaf
+       buffer of its own. Revision B is re-derived on the region tree and judged by its own tree report and clock
+       slew. The first release's tree stays buildable only until the region tree is signed off.
+     - revision B's ``make eco``, tree report and sign-off on the region tree (not run yet)
+   * - C11
+     - Revision B's flops may have no leaf of their gate nearby, and enable patches would land beside the root
+       with no free sites.
+     - medium
+     - As C10 for the leaves. Patched enable cones are placed by the ECO's legalization with a free site at each
+       side, and the gating checks at the region gates are timed in revision B's sign-off.
+     - revision B's ``make eco`` and sign-off on the region tree (not run yet)
+   * - C12
+     - Chains stitched by location cross regions and the ungated registers, so shift hold could fail at FF, and
+       revision B's new chain links have no hold check.
+     - medium
+     - The flow repairs hold at the clock tree stage on every timed path, scan inputs included, and revision B's
+       hold round covers its new links. The core reset synchronizer is not a scan flop.
+     - sign-off slack in the shift mode at FF, ``make scan-sim`` on each revision

@@ -205,24 +205,28 @@ region gate's output, so a register clock pin has two gates between it and the r
 enable into its own enable, and an SRAM port is accessed only in cycles in which its unit is enabled, so the unit
 enable is the OR of every enable in the region and the region gate never stops a clock that a finer gate would
 pass. The FIFO's read side (54 flops and the read port gate of the FIFO SRAM) and the core reset synchronizer (2
-flops) stay on the ungated trunk. In idle the trunk therefore runs from the root to eleven cells beside it, and each
+flops) stay on the ungated trunk. In idle the trunk therefore runs from the root to the twelve cells beside it
+(ten region gates and two stand-in buffers) and on to the FIFO's read side and the reset synchronizer, and each
 region's wires stop with its gate.
 
-Every core register clock pin sees the same five levels: the root buffer, its region gate, a branch cell (a finer
-gate, or a balance buffer for the registers that the unit gate alone clocks), a leaf buffer and the pin. An SRAM
-clock pin is driven by its port gate at the branch level, without a leaf buffer, so it leads its lane's registers by
+Every core register clock pin sees the same levels: the root buffer, its region gate, the region's driver, a branch
+cell (a finer gate, or a balance buffer for the registers that the unit gate alone clocks), a leaf buffer and the
+pin. Ungated registers take a buffer beside the root in place of the region gate. An SRAM clock pin is driven by its port gate at the branch level, without a leaf buffer, so it leads its lane's registers by
 one leaf stage, which covers the SRAM's hold. Any delay that balances one branch against another is added below its
 region gate, where it stops with the branch.
 
-Leaves are clustered per branch from the sinks' places. A cluster is closed when its pin and wire load would pass
-24 fF or a sink would lie more than 12 um (Manhattan) from its centre, and its leaf buffer stands at the centre. The
-leaf is a BUFx4 up to 12 fF, else a BUFx6f, both SLVT, which keeps a leaf's slew near 40 ps at TT with room for
-the late change's flops (about 1 fF each). No dummy loads are used. The branch cell stands at the centre of its
-leaves, and gate cells are sized by their load (ICGx3 to ICGx8DC). The trunk and the region wires are routed on
-M5 and M6 with a double-width, double-spacing rule, the leaves on M2 to M4.
+Leaves are clustered per branch from the sinks' places. A cluster is halved along its longer side until its pin
+and wire load is at most 24 fF and no sink lies more than 20 um (Manhattan) from its centre, and its leaf buffer
+stands at the centre. Each buffer of the tree is sized by its estimated load (BUFx2 up to 6 fF, BUFx4 up to 12 fF,
+BUFx8 up to 26 fF, BUFx12f up to 45 fF, else BUFx16f, all SLVT), and gate cells alike (ICGx3, ICGx5, ICGx8DC). No
+dummy loads are used. Regions are then balanced to the latest region by latency buffers between the region gate and
+the region driver, a branch more than 24 ps early takes one below its gate, and each leaf is sized a step towards
+the latest leaves. The trunk, from the pins through the region gates to the region drivers' nets, takes a
+double-width, double-spacing rule, and the tree is routed on M4 to M7.
 
-The region gates cost insertion delay and skew that the merge loop and the ports need. Estimates from Liberty at
-SS with 30 ps input slew, and from the region wire of up to 60 um, give this budget:
+The region gates cost insertion delay and skew that the merge loop and the ports need. The table compares the
+latest register's clock path of each tree at the clock tree stage, at SS with placement wires (runs/clock_power_2.rst),
+the first release's tree on the release's placement and the region tree on its own.
 
 .. list-table::
    :header-rows: 1
@@ -231,30 +235,34 @@ SS with 30 ps input slew, and from the region wire of up to 60 um, give this bud
      - First release (ps)
      - Region tree (ps)
    * - Pin to root buffer output
-     - BUFx8 LVT root
+     - 73 (BUFx8 LVT)
      - 60 (BUFx16f SLVT)
    * - Trunk above the gates
-     - two buffer levels (BUFx8, BUFx12 LVT) and latency chains
+     - 205 (a level-one buffer, two latency buffers and a leaf, BUFx8 LVT)
      - none
-   * - Region gate and region wire
+   * - Region gate, and delay below it
      - none
-     - 55 (ICGx8DC SLVT, 35 to 50 fF)
-   * - Finer gate
-     - 150 (ICGx1 RVT at 20 fF)
-     - 35 (ICGx5 SLVT at 15 fF)
-   * - Levels below the gates
-     - one or two (BUFx8, BUFx12 LVT)
-     - one leaf, 45 (BUFx6f SLVT at 24 fF)
-   * - Insertion at SS
-     - 341 (route 5, extracted)
-     - about 200 before wire detours
+     - 54 (ICGx5 SLVT and one latency buffer)
+   * - Region driver
+     - none
+     - 31 (BUFx12f SLVT)
+   * - Finer gate or balance buffer
+     - 30 (ICGx1 RVT) and 27 of latency below it
+     - 41 (BUFx16f SLVT)
+   * - Levels below
+     - two, 55
+     - one leaf, 88, most of it the wire from the balance buffer
+   * - Register clock pin (latest)
+     - 390
+     - 273
 
 The region gate is paid for by removing the trunk's buffer levels and by stronger and faster cells in the tree.
-Its budget leaves room up to the 345 ps target and the 75 ps of skew. About 300 tree cells in SLVT add under 1% to
-the share. Skew within a region comes only from leaf load and wire, and every region is built alike, so the
-branches that the merge loop joins (a lane's SRAMs and registers, the builder's reads of a lane) differ by wire
-alone. The tree is judged at the clock tree stage with placement wires, by the tree report and both power
-measurements, before it is routed.
+Regions and branches are balanced to the latest by delay below their gates, so insertion is set by the region
+farthest from the root and by its largest branch. Skew within a region comes from leaf load and wire, and between
+regions from what the balance leaves. The merge loop stays within one lane's region. Paths between regions
+(issue to lane, builder to lane, expander to issue, parser to FIFO) share only the root buffer, so the 5% derates
+of the constraints apply to about 190 ps of uncommon clock path on each side, as they did to the first release's
+trunk below its level-one buffers. About 340 tree cells in SLVT add under 1% to the share.
 
 First release's tree
 ~~~~~~~~~~~~~~~~~~~~

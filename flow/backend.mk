@@ -45,7 +45,7 @@ global-route: $(BACKEND_DIR)/5_1_grt.odb
 ROUTE_WNS_FLOOR_PS ?= -50
 
 $(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_DIR)/4_cts.odb flow/route.tcl
-	$(call backend_openroad,route.tcl,5_1_grt,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_ROUTE_STEP=global \
+	$(call backend_openroad,route.tcl,5_1_grt,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_ROUTE_STEP=global SMC_TREE=$(SMC_TREE) \
 	  SMC_ROUTE_WNS_FLOOR_PS=$(ROUTE_WNS_FLOOR_PS) SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
 route: $(BACKEND_DIR)/5_route.odb

@@ -29,6 +29,36 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 if {$::env(SMC_ROUTE_STEP) eq "global"} {
+  # the region tree's trunk, from the pins through the region gates to the region drivers' nets, takes double
+  # width and double spacing on the clock layers
+  if {$::env(SMC_TREE) eq "region"} {
+    set tech [ord::get_db_tech]
+    set widths {}
+    set spacings {}
+    foreach name {M4 M5 M6 M7} {
+      set layer [$tech findLayer $name]
+      lappend widths $name [expr {2.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron]}]
+      lappend spacings $name [expr {2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
+    }
+    create_ndr -name clock_trunk -width $widths -spacing $spacings
+    set trunk_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set trunk [expr {[$net getName] in {core_clk mac_clk}}]
+      } else {
+        set name [[$driver getInst] getName]
+        set trunk [expr {[regexp {^(clkbuf_(root|trunk|region)_|latency_)} $name] || [string match *u_unit_gate* $name]}]
+      }
+      if {$trunk} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+      }
+    }
+    utl::info FLW 957 "$trunk_nets trunk nets with double width and spacing"
+  }
+
   # margins cover the detailed route: the extracted wire capacitance of route 3's nets ran 1.05 times the
   # global-route estimate at the median and 1.29 at the 90th percentile, and its hold at FF fell 13 ps from
   # here to the routed database; the post-route repair takes the rest (runs/route_4.rst)

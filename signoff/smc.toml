@@ -1,14 +1,20 @@
 include = ["signoff/smc.limits.toml", "signoff/smc.power.toml"]
 name = "smc-$variant"
-design = "design.json"
+design = "$design_file"
 
+# the first release's tree by default; the region tree's build is named by -D design_file=design-region.json
+# -D synth=build/flow/smc-region/synth/synth.v -D backend=build/backend-region
 [vars]
 variant = "base"
+design_file = "design.json"
+synth = "build/flow/smc/synth/synth.v"
+backend = "build/backend"
+odb = "$backend/6_final.odb"
 
 [files]
-synth = "build/flow/smc/synth/synth.v"
-odb = "build/backend/6_final.odb"
-gds = "build/backend/6_final.gds"
+synth = "$synth"
+odb = "$odb"
+gds = "$backend/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
