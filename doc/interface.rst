@@ -674,9 +674,10 @@ flags are gated by their accesses, and a lane's SRAM ports are accessed only in 
 asserted. The unit's enable is therefore the OR of every enable in the unit. In the region-gated build the unit gate
 is a region gate: every finer gate of the unit, and each SRAM port gate of a lane, is clocked by its output, so a
 register's clock passes two gates. In the first release's build they take the ungated clock beside the unit gate.
-The FIFO's SRAM port gates and end flag gate take the ungated clocks in both builds. A gate passes whole pulses of its clock (``core_clk``, or ``mac_clk`` for the FIFO's
-write port and flags), so a gated clock is low whenever its clock is low. Every gate is open while its domain is in
-reset.
+The FIFO's SRAM port gates and end flag gate take the ungated clocks in both builds. A gate's clock pin is therefore
+``core_clk``, ``mac_clk`` (the FIFO's write port and flags) or a region gate's output, which is high only while
+``core_clk`` is high. A gate passes whole pulses of its clock pin, so its output is low whenever its clock pin is low.
+Every gate is open while its domain is in reset.
 
 Idle is the block running, strobes at 256-cycle spacing, no sections, no message in the FIFO or the parser and no
 response waiting. In idle the unit enables are asserted in the cycles below and in no others. Cycle 0 is the cycle in
@@ -705,7 +706,8 @@ which ``tim_strobe`` is high, and a pass or clear starts at once because no row 
      - Never.
 
 A finer gate inside a unit is open only in cycles in which the unit's enable is asserted, so a region gate never
-stops a clock edge that a gate below it would pass.
+stops a clock edge that a gate below it would pass. A finer gate whose enable were asserted for a rising edge of
+``core_clk`` that its region gate stops would lose that edge.
 
 Revision B: late sections
 -------------------------

@@ -32,11 +32,18 @@ slvt-check:
 	$(checks_write_netlist)
 	python3 tests/slvt/slvt_share.py $(CHECKS_NETLIST) $(SLVT_LIMIT)
 
-# the specification's clock gate rules on the RTL, with a probe bound into every gate cell, which the sign-off
-# bench may not hold since it reaches inside the design
+# The specification's clock gate rules and idle table on the RTL, with a probe beside the rules in every gate cell,
+# which the sign-off bench may not hold since it reaches inside the design. Given NETLIST or ODB, the idle run is
+# repeated on that netlist, because the sign-off gate simulation writes cells as logic and binds nothing into them,
+# and every gate cell of the netlist must be watched.
 GATE_RTL ?= rtl
+GATE_RULES ?= tests/assertions/smc_gate_rules.sv
+GATE_NETLIST_TESTS ?= idle
 
 .PHONY: gate-check
 
 gate-check:
-	tests/gates/gate_check.sh $(GATE_RTL) $(CHECKS_DIR)/gate-check $(BENCH_TESTS)
+	tests/gates/gate_check.sh $(GATE_RTL) $(GATE_RULES) $(CHECKS_DIR)/gate-check $(BENCH_TESTS)
+	$(if $(or $(NETLIST),$(ODB)),$(checks_write_netlist))
+	$(if $(or $(NETLIST),$(ODB)),FLOW_HOME=$(FLOW_HOME) tests/gates/gate_netlist.sh $(CHECKS_NETLIST) $(GATE_RULES) \
+	  $(CHECKS_DIR)/$@/netlist-run $(GATE_NETLIST_TESTS))

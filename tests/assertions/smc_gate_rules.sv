@@ -1,18 +1,68 @@
-module smc_gate_rules;
+module smc_gate_rules (
+  input logic clock,
+  input logic enable,
+  input logic test_enable,
+  input logic gated_clock
+);
 
-  // The rules are bound into the gate cell and name only its pins and the block's ports, because the mutants check
-  // simulates a flattened netlist in which only cell instances and ports keep the design's names.
-  let clock = ICGx1_ASAP7_75t_R.CLK;
-  let enable = ICGx1_ASAP7_75t_R.ENA;
-  let gated_clock = ICGx1_ASAP7_75t_R.GCLK;
+  // The rules are bound into the gate cells and name only their pins and the block's ports, because the mutants check
+  // simulates a flattened netlist in which only cell instances and ports keep the design's names. The sign-off gate
+  // simulation writes every cell as logic and so carries none of them, and make gate-check runs them on a netlist.
 
-  // Sampled at both edges of the core clock, each check sees the values of one settled instant, those before the
-  // time step or, in the bench simulator, those after it. Gates on the MAC clock are seen in both of its phases.
-  on_block_clock: assert property (@(edge smc.core_clk)
-    (clock == smc.core_clk) || (clock == smc.mac_clk));
+  // A gate on the core clock, behind other gates or not, sees its clock pin rise only with core_clk, so a rise that
+  // finds core_clk low marks a gate on the MAC clock.
+  bit mac_side = 1'b0;
+  int clock_rises = 0;
 
-  low_with_clock: assert property (@(edge smc.core_clk)
+  always @(posedge clock) begin
+    clock_rises <= clock_rises + 1;
+    if (!smc.core_clk) begin
+      mac_side <= 1'b1;
+    end
+  end
+
+  // The bench simulator samples a hierarchical name after the time step and a name of this module before it, so the
+  // block's clocks are compared through wires of this module. Checks at both edges of both clocks then each see one
+  // settled instant.
+  wire core_clk = smc.core_clk;
+  wire mac_clk = smc.mac_clk;
+
+  let from_block_clock = mac_side ? clock == mac_clk : !clock || core_clk;
+
+  on_block_clock: assert property (@(edge core_clk)
+    from_block_clock);
+
+  on_block_clock_mac: assert property (@(edge mac_clk)
+    from_block_clock);
+
+  low_with_clock: assert property (@(edge core_clk)
     !clock |-> !gated_clock);
+
+  low_with_clock_mac: assert property (@(edge mac_clk)
+    !clock |-> !gated_clock);
+
+  // A gate whose clock pin stays low at a core edge lost that edge if it was open for it. The enable is taken at the
+  // falling edge before and the rise is counted at the falling edge after, where neither of them changes.
+  int rises_seen = 0;
+  bit open_due = 1'b0;
+  bit judged = 1'b0;
+  bit edge_lost = 1'b0;
+
+  // enables are power-up values until the core reset has met a clock edge
+  always @(posedge smc.core_clk) begin
+    if (!smc.core_rst_n) begin
+      judged <= 1'b1;
+    end
+  end
+
+  always @(negedge smc.core_clk) begin
+    edge_lost <= judged && !mac_side && open_due && clock_rises == rises_seen;
+    rises_seen <= clock_rises;
+    open_due <= enable || test_enable;
+  end
+
+  no_lost_edge: assert property (@(posedge smc.core_clk)
+    !edge_lost);
 
   // the builder's enable stays asserted to cycle 236 after a hand-off strobe, the latest of the idle cycles
   localparam int IdleEnd = 237;
@@ -53,4 +103,35 @@ module smc_gate_rules;
 
 endmodule
 
-bind ICGx1_ASAP7_75t_R smc_gate_rules u_rules ();
+// Every clock gate master of the three threshold libraries that the flow reads is bound. A master that a netlist does
+// not use binds nothing.
+bind ICGx1_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx2_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx2p67DC_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx3_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx4_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx4DC_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx5_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx5p33DC_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx6p67DC_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx8DC_ASAP7_75t_R smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx1_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx2_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx2p67DC_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx3_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx4_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx4DC_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx5_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx5p33DC_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx6p67DC_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx8DC_ASAP7_75t_L smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx1_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx2_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx2p67DC_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx3_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx4_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx4DC_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx5_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx5p33DC_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx6p67DC_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));
+bind ICGx8DC_ASAP7_75t_SL smc_gate_rules u_rules (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));

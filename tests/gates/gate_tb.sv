@@ -4,6 +4,7 @@
 package smc_gates;
   localparam int MaxGates = 256;
   string name[$];
+  string cell_name[$];
   bit enable[MaxGates];
   int unwatched = 0;
   bit enable_sample = 1'b0;
@@ -157,7 +158,11 @@ module smc_gate_tb;
     end
   endtask
 
+  // the watched cells by instance, for the count against a netlist
   final begin
+    if ($test$plusargs("gate_cells"))
+      foreach (smc_gates::cell_name[i])
+        $display("GATE CELL %s", smc_gates::cell_name[i]);
     if (bench.test_name == "idle")
       $display("GATES %s: %0d gates watched, %0d samples with core_clk low, builder enable high in %0d of %0d cycles",
                bench.test_name, gate_role.size(), low_samples, builder_open_cycles, idle_cycles_checked);
@@ -168,7 +173,8 @@ module smc_gate_tb;
 
 endmodule
 
-// One probe in every clock gate cell. Its name is the gate's instance in the block.
+// One probe beside the rules in every clock gate cell, so that a cell without the rules has no probe either. Its name
+// is the gate's instance in the block.
 module smc_gate_probe (
   input logic enable,
   input logic gated_clock
@@ -179,6 +185,7 @@ module smc_gate_probe (
   string path;
   int start;
   int stop;
+  int cell_stop;
 
   // %m is taken outside any named scope of the probe
   initial begin
@@ -191,11 +198,15 @@ module smc_gate_probe (
     while (stop > 0 && path.getc(stop - 1) != ".")
       stop--;
     stop--;
+    if (stop > 8 && path.substr(stop - 8, stop - 1) == ".u_rules")
+      stop -= 8;
+    cell_stop = stop;
     if (stop > 7 && path.substr(stop - 7, stop - 1) == ".u_cell")
       stop -= 7;
     if (start >= 0 && stop > start && smc_gates::name.size() < smc_gates::MaxGates) begin
       index = smc_gates::name.size();
       smc_gates::name.push_back(path.substr(start, stop - 1));
+      smc_gates::cell_name.push_back(path.substr(start, cell_stop - 1));
       mac_side = smc_gates::name[index] inside {"u_fifo.u_flag_gate", "u_fifo.u_ram.u_write_gate"};
     end else if (start >= 0) begin
       smc_gates::unwatched++;
@@ -222,4 +233,4 @@ module smc_gate_probe (
 
 endmodule
 
-bind ICGx1_ASAP7_75t_R smc_gate_probe u_gate_probe (.enable(ENA), .gated_clock(GCLK));
+bind smc_gate_rules smc_gate_probe u_gate_probe (.enable(enable), .gated_clock(gated_clock));
