@@ -101,3 +101,122 @@ longer holds ``ing_tready`` low during the flush request (``~flush_request &`` r
 
    resets       FAIL    0.35 s  BENCH FAIL cycle 29846 (37348.140 ns): ing_tready rose again while core_rst_n was low
    0 of 1 runs pass in .353545995 s
+
+Clock gate rules for every gate cell and two gate levels
+--------------------------------------------------------
+
+The clock gate rules (``tests/assertions/smc_gate_rules.sv``) are now bound into all 30 gate masters of the R, L
+and SL libraries (``ICGx1`` to ``ICGx8DC``), through ports named for the cell's pins, and hold for both builds of
+the region tree option. A gate's clock pin must be ``core_clk``, ``mac_clk`` or a clock that is high only while
+``core_clk`` is high (``on_block_clock``, ``on_block_clock_mac``), its output must be low while its clock pin is low
+(``low_with_clock``, ``low_with_clock_mac``), and a gate whose clock pin did not rise at a core edge must not have
+been enabled for that edge (``no_lost_edge``). ``closed_in_idle`` is unchanged. The ``_mac`` forms sample at the
+edges of ``mac_clk``, because Verilator takes no clocking event with ``or``.
+
+Verilator 5.046 samples a name of the checker itself (a port or a local wire) before the clock edge and a
+hierarchical name after it. With the cell's pins on ports, a comparison with ``smc.core_clk`` at a core edge mixed
+the two and failed on a correct gate at the first falling edge. The block's clocks are now read through local wires,
+so each assertion sees one instant, and ``closed_in_idle`` now sees the enable before the rising edge.
+
+The sign-off gate simulation does not carry the rules. It writes the netlist as one flat module in which every
+Liberty cell, the gate cells included, becomes an ``always_latch`` and an ``assign``, so no bind finds an
+instance. In ``signoff run --only gatesim`` on the synthesized netlist, ``gatesim/synth/flat.sv`` holds no
+``ICGx`` instance, and the compiled bench holds none of the checker's variables, which the RTL bench's build
+holds. ``make gate-check`` therefore takes ``NETLIST`` or ``ODB`` and runs the
+idle run on that netlist with the kit's cell models, which keep every cell an instance. A probe beside the rules
+lists each cell that it watched, and ``tests/gates/gate_cells.py`` compares the list with the gate cells of the
+netlist, master by master.
+
+On the inputs as built, ``make gate-check`` passed all twelve runs on the RTL of both builds (``GATE_RTL=rtl`` and
+``build/rtl-region``), and the idle run on four netlists, every gate cell watched:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Netlist
+     - Gate cells, all watched
+   * - Synthesized, first release's build
+     - 95 ``ICGx1_ASAP7_75t_R``
+   * - Synthesized, region build
+     - 95 ``ICGx1_ASAP7_75t_R``
+   * - Placed database of the first release's build (``3_place.odb``)
+     - 95 ``ICGx1_ASAP7_75t_R``
+   * - Global-routed database of the first release's build (``5_1_grt.odb``)
+     - 73 ``ICGx1_ASAP7_75t_R``, 22 ``ICGx5_ASAP7_75t_R``
+
+``signoff run signoff/smc.toml --only lock,design,bench,coverage,mutants,gatesim -j 4`` passed design, bench,
+coverage (1,169 of 1,169 lines, 450 of 453 branches) and mutants (27 of 30, 17 of 20, as before), and gatesim on the
+synthesized netlist (12 of 12 runs from four starts). Its final netlist part did not run, since the worktree had no
+final database.
+
+Each probe below was run on a copy in the build folder.
+
+Region build, builder's prepare gate. With ``unit_enable &`` taken out of the prepare gate's enable only, idle and
+workload passed, because the builder's unit enable is the OR of every finer enable, ``refresh_q != 0`` among them.
+With the refresh term also taken out of the unit enable, the prepare gate was open in cycles in which the unit gate
+was closed. Both ``make gate-check`` and the plain bench (``make bench`` with the rules file added to
+``BENCH_RTL``) failed::
+
+   [744000] %Error: smc_gate_rules.sv:64: Assertion failed in smc_tb.dut.u_build.u_prepare_gate.u_cell.u_rules.no_lost_edge: 'assert' failed.
+   [769000] %Error: smc_gate_rules.sv:64: Assertion failed in smc_tb.dut.u_build.u_prepare_gate.u_cell.u_rules.no_lost_edge: 'assert' failed.
+
+in idle and workload. Verilator prints the time of an assertion in whole nanoseconds, here 743.75 ns.
+
+Region build, a lane's partial gate clocked by the inverted region clock (``~unit_clk``), a gated clock that is
+high while ``core_clk`` is low::
+
+   gate-check idle: FAIL, [1000] %Error: smc_gate_rules.sv:32: Assertion failed in smc_gate_tb.bench.dut.g_lane[0].u_lane.u_partial_gate.u_cell.u_rules.on_block_clock: 'assert' failed.
+
+A gate cell model whose output is its latch alone (``assign GCLK = enable_latch``), so that the output is high
+while the clock pin is low::
+
+   [2000] %Error: smc_gate_rules.sv:40: Assertion failed in smc_gate_tb.bench.dut.g_lane[0].u_lane.u_unit_gate.u_cell.u_rules.low_with_clock_mac: 'assert' failed.
+
+First release's build, the registers' configuration gate enabled at all times, for ``closed_in_idle`` with its new
+sampling. The plain bench with the rules failed idle and passed workload::
+
+   [13833000] %Error: smc_gate_rules.sv:101: Assertion failed in smc_tb.dut.u_regs.u_config_gate.u_cell.u_rules.closed_in_idle: 'assert' failed.
+
+Netlist with an unwatched gate cell. A copy of the synthesized netlist had its 95 gate cells spread over all 30
+masters (three or four each). With the rules as committed, ``tests/gates/gate_netlist.sh`` passed the idle run and
+found every cell watched::
+
+   gate cells: ICGx5_ASAP7_75t_R 3, 3 watched
+   gate cells: 95 in build/probes/synth_mixed.v, 95 watched
+
+With a copy of the rules that lacks the ``ICGx5_ASAP7_75t_R`` bind, the run and the count failed with exit 1::
+
+   gate-check netlist idle: FAIL, BENCH FAIL cycle -1 (1.000 ns): clock gate u_issue.u_unit_gate not found among the 92 gate cells
+   gate cells: ICGx5_ASAP7_75t_R 3, 0 watched
+   gate cells: u_issue.u_unit_gate.u_cell (ICGx5_ASAP7_75t_R) is not watched
+   gate cells: 95 in build/probes/synth_mixed.v, 92 watched
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Input
+     - Check that failed
+     - Runs
+   * - Region build, prepare gate without the unit enable
+     - none (harmless)
+     - idle, workload pass
+   * - The same, refresh term out of the unit enable
+     - ``no_lost_edge``
+     - idle, workload fail
+   * - Region build, partial gate on ``~unit_clk``
+     - ``on_block_clock``
+     - idle, workload fail
+   * - Gate cell output high with its clock low
+     - ``low_with_clock_mac``
+     - idle fails
+   * - Configuration gate always enabled
+     - ``closed_in_idle``
+     - idle fails
+   * - Mixed-master netlist, all binds
+     - none
+     - idle passes, 95 of 95 watched
+   * - Mixed-master netlist, no ``ICGx5_ASAP7_75t_R`` bind
+     - gate cell count, unit gate lookup
+     - idle fails, 92 of 95 watched
