@@ -32,25 +32,32 @@ slvt-check:
 	$(checks_write_netlist)
 	python3 tests/slvt/slvt_share.py $(CHECKS_NETLIST) $(SLVT_LIMIT)
 
-# the specification's clock gate rules on the RTL, with a probe bound into every gate cell, which the sign-off
-# bench may not hold since it reaches inside the design
+# The specification's clock gate rules and idle table on the RTL, with a probe beside the rules in every gate cell,
+# which the sign-off bench may not hold since it reaches inside the design. Given NETLIST or ODB, the idle run is
+# repeated on that netlist, because the sign-off gate simulation writes cells as logic and binds nothing into them,
+# and every gate cell of the netlist must be watched.
 GATE_RTL ?= rtl
+GATE_RULES ?= tests/assertions/smc_gate_rules.sv
+GATE_NETLIST_TESTS ?= idle
 
 .PHONY: gate-check
 
 gate-check:
-	tests/gates/gate_check.sh $(GATE_RTL) $(CHECKS_DIR)/gate-check $(BENCH_TESTS)
+	tests/gates/gate_check.sh $(GATE_RTL) $(GATE_RULES) $(CHECKS_DIR)/gate-check $(BENCH_TESTS)
+	$(if $(or $(NETLIST),$(ODB)),$(checks_write_netlist))
+	$(if $(or $(NETLIST),$(ODB)),FLOW_HOME=$(FLOW_HOME) tests/gates/gate_netlist.sh $(CHECKS_NETLIST) $(GATE_RULES) \
+	  $(CHECKS_DIR)/$@/netlist-run $(GATE_NETLIST_TESTS))
 
 # the clock network's power by kind of cell, from the activity of both idle-power runs
 .PHONY: clock-breakdown
 
 clock-breakdown:
 	for run in idle workload; do \
+	  test -f $(POWER_DIR)/$$run.vcd || { echo "clock-breakdown: no activity $(POWER_DIR)/$$run.vcd"; exit 1; }; \
 	  env SMC_PLATFORM=$(FLOW_HOME)/platforms/asap7 SMC_LIBS="$(POWER_LIBS)" SMC_ODB=$(POWER_ODB) SMC_SPEF=$(POWER_SPEF) \
 	    SMC_SDC=sdc/smc_func.sdc SMC_SCOPE=$(POWER_SCOPE) SMC_ACTIVITY=$(POWER_DIR)/$$run.vcd \
 	    openroad -threads 4 -no_init -exit tests/power/clock_breakdown.tcl > $(POWER_DIR)/$$run.breakdown.log 2>&1 \
 	    || { tail -5 $(POWER_DIR)/$$run.breakdown.log; exit 1; }; \
-	  test -f $(POWER_DIR)/$$run.vcd || { echo "clock-breakdown: no activity $(POWER_DIR)/$$run.vcd"; exit 1; }; \
 	  grep -q '^breakdown:' $(POWER_DIR)/$$run.breakdown.log || { echo "clock-breakdown: no breakdown for $$run"; exit 1; }; \
 	  echo "$$run:"; grep '^breakdown:' $(POWER_DIR)/$$run.breakdown.log; \
 	done
