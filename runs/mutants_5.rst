@@ -175,3 +175,13 @@ Mutants were not run on revision B, nor coverage, gatesim, equiv or rtl with ``d
 netlist holds 22 ``ICGx5_ASAP7_75t_R`` cells, to which the checker is not bound, so a gate-level run checks the
 rules on the other 73 cells only. The idle rule is checked only in the idle and ingress runs, and in cycles 237 to
 255 of each quiet strobe interval there. ``make gate-check`` is unchanged and was not run again.
+
+Correction
+----------
+
+The open items above assumed that sign-off's gate simulation carries the rules. It does not: it flattens the netlist
+and turns every Liberty cell, clock gates included, into an ``always_latch`` and an ``assign``, so a ``bind`` to a
+gate cell finds no instance there, for ICGx1 as for ICGx5. The rules act in the RTL bench and in the mutants check,
+whose mutated netlist keeps the gate cells. Gate-level runs of the rules are ``make gate-check`` with a netlist or a
+database, which binds them into all thirty gate masters of the kit and fails unless every gate cell of the netlist
+is watched (``runs/checks_bad_input.rst``, clock gate rules on every gate cell).
