@@ -261,3 +261,21 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - as route 5 / ECO 4
      - signoff_7
+   * - Region tree attempts a to d on the first release's placement, finer gates moved below their unit gate
+     - clock tree
+     - +70.2 / +187.7 (d, after repair)
+     - 0
+     - +21.3 / +14.8 (d)
+     - none
+     - not routed
+     - 8,609 (d, Liberty)
+     - clock_power_2
+   * - Region build (RegionGates set), clock tree e
+     - clock tree; global route with no overflow
+     - +69.2 / +186.8 (tree), +84.5 / +200.7 (global route)
+     - 0
+     - +22.9 / +14.4 (tree), +38.8 / +19.0 (global route)
+     - none
+     - routing
+     - 8,615 (Liberty)
+     - clock_power_2
