@@ -1,9 +1,11 @@
 include = ["signoff/smc.limits.toml", "signoff/smc.power.toml"]
 name = "smc-eco"
-design = "design-eco.json"
+design = "$design_file"
 
-# revision B is built by make eco in the folder eco, from the base's final database in the folder base
+# revision B is built by make eco in the folder eco, from the base's final database in the folder base; the region
+# tree's build is named by -D design_file=design-eco-region.json -D eco=build/eco-region -D base=build/backend-region
 [vars]
+design_file = "design-eco.json"
 eco = "build/eco"
 base = "build/backend"
 
