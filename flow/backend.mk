@@ -41,11 +41,14 @@ $(BACKEND_DIR)/4_cts.odb: $(PLACED_ODB) flow/clock.tcl flow/clock_first.tcl sdc/
 
 global-route: $(BACKEND_DIR)/5_1_grt.odb
 
+# double width and spacing on the region tree's trunk
+CLOCK_TRUNK_NDR ?= 0
+
 # detailed routing waits for a global route within this much of setup closure
 ROUTE_WNS_FLOOR_PS ?= -50
 
 $(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_DIR)/4_cts.odb flow/route.tcl
-	$(call backend_openroad,route.tcl,5_1_grt,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_ROUTE_STEP=global SMC_TREE=$(SMC_TREE) \
+	$(call backend_openroad,route.tcl,5_1_grt,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_ROUTE_STEP=global SMC_TREE=$(SMC_TREE) SMC_TRUNK_NDR=$(CLOCK_TRUNK_NDR) \
 	  SMC_ROUTE_WNS_FLOOR_PS=$(ROUTE_WNS_FLOOR_PS) SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
 route: $(BACKEND_DIR)/5_route.odb

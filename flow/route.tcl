@@ -29,9 +29,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 if {$::env(SMC_ROUTE_STEP) eq "global"} {
-  # the region tree's trunk, from the pins through the region gates to the region drivers' nets, takes double
-  # width and double spacing on the clock layers
-  if {$::env(SMC_TREE) eq "region"} {
+  # The region tree's trunk, from the pins through the region gates to the region drivers' nets, can take
+  # double width and double spacing on the clock layers. Route 6's first try with the rule stalled at 38 markers,
+  # every one on a trunk net (RECTONLY corners on M4 and M5, and the MAC clock's wide wire beside the west pins),
+  # so it is off by default (runs/clock_power_3.rst).
+  if {$::env(SMC_TREE) eq "region" && $::env(SMC_TRUNK_NDR) eq "1"} {
     set tech [ord::get_db_tech]
     set widths {}
     set spacings {}
