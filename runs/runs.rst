@@ -279,3 +279,30 @@ and SRAMs by their LEF sizes.
      - routing
      - 8,615 (Liberty)
      - clock_power_2
+   * - Route 5 rebuilt (first release's tree, commit 87385f0's content)
+     - GDS; sign-off power 26.155 mW
+     - +8.3 (route 5's sign-off)
+     - 0
+     - as route 5
+     - none
+     - 0 markers
+     - as route 5
+     - clock_power_1
+   * - Route 6 first try, region build with the trunk's double-width rule
+     - detailed route stopped at 38 markers, all on trunk nets
+     - +84.5 / +200.7 (global route)
+     - 0
+     - +38.8 / +19.0 (global route)
+     - none
+     - 38 markers
+     - 8,615 (Liberty, tree)
+     - clock_power_3
+   * - Route 6, region build
+     - GDS; signoff run 28 passed, goals and record failed on the default build's records
+     - +52.6 / +203.7 (final stage); +52.6 at SS (sign-off)
+     - 0
+     - +36.6 / +11.1 (final stage); +11.1 at FF (sign-off)
+     - none
+     - 0 markers
+     - 5,622.3 (sign-off cell area)
+     - clock_power_3

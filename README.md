@@ -52,15 +52,28 @@ documents. The SRAM has a typical-only Liberty, so figures that rest on it are e
 
 ## Status
 
-The RTL is frozen at the content of commit 5df4c45 (`rtl/` has not changed since). At the frozen RTL, synthesis
-gives 7,866.8 um2 of cells (Liberty), of which 3,089.8 um2 is the eleven SRAMs, and 54% gives a core of 153.198 x
-95.850 um and a die of 155.358 x 98.010 um. The clock gate rules of the interface specification are assertions
-in `tests/assertions/`, a source of the design that synthesis does not read. The specification's limits now hold a
-power goal, `cell_power_mw` (standard-cell power on the workload, `power_mw - macro_power_mw`, at most 2.68 mW),
-which release 1.0's tree misses at 2.976 mW: it stands open in `signoff/pending` for both revisions, so that
-`signoff run` on release 1.0's tree gives SIGNOFF OPEN on that goal alone. The bench (`tb/`, `tests/cases/`) and
-the power bench and measurement in `tests/power/` (except `clock_breakdown.tcl`) are locked with the limits, as
-released in 1.0.
+The first release's RTL is the content of commit 5df4c45. Since then `rtl/` has gained only the clock option
+package (`smc_tree_pkg`), whose default keeps the first release's clocking: the default build synthesizes to the
+same netlist, connection for connection (40,581 cells), and matches the first passing RTL cycle for cycle in all
+twelve bench runs. At that RTL, synthesis gives 7,866.8 um2 of cells (Liberty), of which 3,089.8 um2 is the eleven
+SRAMs, and 54% gives a core of 153.198 x 95.850 um and a die of 155.358 x 98.010 um. The clock gate rules of the
+interface specification are assertions in `tests/assertions/`, bound into every gate master of the kit, a source
+of the design that synthesis does not read. The bench (`tb/`, `tests/cases/`) and the power bench and measurement
+in `tests/power/` (except `clock_breakdown.tcl`) are locked with the limits, as released in 1.0.
+
+The specification's limits now hold a power goal, `cell_power_mw` (standard-cell power on the workload,
+`power_mw - macro_power_mw`, at most 2.68 mW), which release 1.0's tree misses at 2.976 mW. It stands open in
+`signoff/pending` for both revisions, so that `signoff run` on the default build gives SIGNOFF OPEN on that goal
+alone. Release 1.0 was signed off against the limits of its commit, before the goal existed.
+
+Release 1.1, the region tree (plan, Clocks), is built with `SMC_TREE=region` and is not yet the default. Its
+revision A is routed (route 6, `runs/clock_power_3.rst`, at commit 7fccc37). On it `signoff run` passed 28 checks
+and failed only goals and record, both on the region build's improvements read against the default build's
+records: the goal passes at 2.362 mW (release 1.0: 2.976), so its pending row covers nothing, and `runs/signoff.csv`
+holds release 1.0's figures. `make idle-power` gives 0.410 mW idle and 3.947 mW on the workload (release 1.0: 0.675
+and 4.864), and skew and insertion are 51.7 ps and 242.5 ps at SS (61.8 and 341.3). The project's own checks pass
+on it. Revision B has not yet been derived on the region tree, so the default stays release 1.0's tree, the goal
+stays open for the default build, and release 1.1 is not named yet.
 
 Revision A is signed off. `signoff run --release` on route 5's database at commit eeaf5f3 gave `SIGNOFF PASS
 smc-base: 30 passed` (frozen, antenna, rebuilt and levels not applicable), with record and faults among the passed.
