@@ -7,7 +7,7 @@ CONFIG := signoff/smc.toml
 all: ci
 
 include tests/cases/cases.mk
-include rtl/region/region.mk
+include rtl/first/first.mk
 include tb/bench.mk
 include flow/flow.mk
 -include flow/backend.mk
@@ -49,6 +49,11 @@ early:
 OWN_CHECKS := floorplan-check tree-report xcheck scan-sim slvt-check idle-power gate-check
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
+# release 1.0's tree (SMC_TREE=first) is named to the sign-off command by its design files and folders
+SIGNOFF_BASE_VARS = $(if $(filter first,$(SMC_TREE)),-D design_file=design-first.json \
+  -D synth=build/flow/smc-first/synth/synth.v -D backend=build/backend-first)
+SIGNOFF_ECO_VARS = $(if $(filter first,$(SMC_TREE)),-D design_file=design-eco-first.json -D eco=build/eco-first \
+  -D base=build/backend-first)
 
 # revision B's own checks take its database, extraction and patched RTL; the floorplan is the base's
 ECO_CONFIG := signoff/smc-eco.toml
@@ -64,9 +69,9 @@ signoff: backend
 	status=0; eco=0; \
 	  if $(MAKE) --no-print-directory eco > build/signoff/eco.log 2>&1; then eco=1; else status=1; \
 	    echo "revision B: make eco failed, so revision B is not signed off"; tail -20 build/signoff/eco.log; fi; \
-	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1 & base_run=$$!; \
+	  $(SIGNOFF) run $(CONFIG) $(SIGNOFF_BASE_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1 & base_run=$$!; \
 	  if [ $$eco = 1 ]; then \
-	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/run-eco.log 2>&1 & eco_run=$$!; \
+	    $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ECO_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/run-eco.log 2>&1 & eco_run=$$!; \
 	    wait $$eco_run || status=1; \
 	  fi; \
 	  wait $$base_run || status=1; \

@@ -11,6 +11,7 @@ eco-src:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -R rtl tb $(ECO_SRC)/
+	$(if $(filter first,$(SMC_TREE)),cp rtl/first/smc_tree_pkg.sv $(ECO_SRC)/rtl/smc_tree_pkg.sv)
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \

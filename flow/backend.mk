@@ -1,6 +1,6 @@
-# the first release's tree, or the region tree (plan, Clocks), each in a folder of its own
-SMC_TREE ?= first
-BACKEND_DIR := $(CURDIR)/build/backend$(if $(filter region,$(SMC_TREE)),-region)
+# the region tree (plan, Clocks) by default, or release 1.0's tree (SMC_TREE=first), each in a folder of its own
+SMC_TREE ?= region
+BACKEND_DIR := $(CURDIR)/build/backend$(if $(filter first,$(SMC_TREE)),-first)
 BACKEND_LOGS := $(BACKEND_DIR)/logs
 BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_THREADS := 8
@@ -131,4 +131,4 @@ layout-picture: $(BACKEND_DIR)/6_final.gds
 power-sources: signoff/smc.power.toml
 
 signoff/smc.power.toml: $(BACKEND_DIR)/6_final.odb signoff/power_sources.py
-	$(PYTHON) signoff/power_sources.py build/backend/6_final.def $@
+	$(PYTHON) signoff/power_sources.py $(patsubst $(CURDIR)/%,%,$(BACKEND_DIR))/6_final.def $@

@@ -1,5 +1,5 @@
 # revision B of each tree's base in a folder of its own
-ECO_DIR ?= build/eco$(if $(filter region,$(SMC_TREE)),-region)
+ECO_DIR ?= build/eco$(if $(filter first,$(SMC_TREE)),-first)
 ECO_SRC ?= $(ECO_DIR)/src
 ECO_BASE_DIR ?= $(BACKEND_DIR)
 ECO_BASE_NETLIST ?= $(FLOW_NETLIST)
@@ -35,7 +35,7 @@ $(ECO_NETLIST): $(FLOW_RTL) $(ECO_PATCHES) flow/synth.tcl
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC) $(ECO_WORK)/synth $(ECO_LOGS)
 	cp -R rtl tb $(ECO_SRC)/
-	$(if $(filter region,$(SMC_TREE)),cp rtl/region/smc_tree_pkg.sv $(ECO_SRC)/rtl/smc_tree_pkg.sv)
+	$(if $(filter first,$(SMC_TREE)),cp rtl/first/smc_tree_pkg.sv $(ECO_SRC)/rtl/smc_tree_pkg.sv)
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
@@ -54,7 +54,7 @@ $(ECO_NAMING_NETLIST): $(FLOW_RTL) eco/keep.patch flow/synth.tcl
 	rm -rf $(ECO_WORK)/naming
 	mkdir -p $(ECO_WORK)/naming/src
 	cp -R rtl $(ECO_WORK)/naming/src/
-	$(if $(filter region,$(SMC_TREE)),cp rtl/region/smc_tree_pkg.sv $(ECO_WORK)/naming/src/rtl/smc_tree_pkg.sv)
+	$(if $(filter first,$(SMC_TREE)),cp rtl/first/smc_tree_pkg.sv $(ECO_WORK)/naming/src/rtl/smc_tree_pkg.sv)
 	patch -d $(ECO_WORK)/naming/src -p1 --batch --forward --no-backup-if-mismatch < eco/keep.patch
 	cd $(ECO_WORK)/naming && TMPDIR=/tmp SMC_RTL="$$(ls $(ECO_WORK)/naming/src/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
 	  SMC_LANES="$(FLOW_LANES)" SMC_NETLIST=$@.partial SMC_REPORTS=$(ECO_WORK)/naming SMC_DONT_USE="$(FLOW_DONT_USE)" \

@@ -1,16 +1,20 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(CURDIR)/build/flow
-SMC_TREE ?= first
+# the region tree (plan, Clocks) by default; SMC_TREE=first builds release 1.0's tree from rtl/first/'s package
+SMC_TREE ?= region
+ifneq ($(filter-out region first,$(SMC_TREE)),)
+$(error SMC_TREE is region or first)
+endif
 FLOW_RTL := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
-ifeq ($(SMC_TREE),region)
-FLOW_RTL := $(filter-out $(CURDIR)/rtl/smc_tree_pkg.sv,$(FLOW_RTL)) $(CURDIR)/rtl/region/smc_tree_pkg.sv
+ifeq ($(SMC_TREE),first)
+FLOW_RTL := $(filter-out $(CURDIR)/rtl/smc_tree_pkg.sv,$(FLOW_RTL)) $(CURDIR)/rtl/first/smc_tree_pkg.sv
 endif
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_THREADS := 8
 
 # one build folder for each LANES setting; the RTL default goes in smc
 FLOW_LANES ?=
-FLOW_WORK := $(FLOW_BUILD)/smc$(if $(FLOW_LANES),-lanes$(FLOW_LANES))$(if $(filter region,$(SMC_TREE)),-region)
+FLOW_WORK := $(FLOW_BUILD)/smc$(if $(FLOW_LANES),-lanes$(FLOW_LANES))$(if $(filter first,$(SMC_TREE)),-first)
 FLOW_NETLIST := $(FLOW_WORK)/synth/synth.v
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/smc/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/smc/base

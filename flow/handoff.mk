@@ -1,4 +1,4 @@
-HANDOFF_ROOT ?= $(CURDIR)/build/handoff
+HANDOFF_ROOT ?= $(CURDIR)/build/handoff$(if $(filter first,$(SMC_TREE)),-first)
 HANDOFF_REVISION ?= base
 HANDOFF_THREADS := 4
 
@@ -8,7 +8,7 @@ HANDOFF_BASE_ODB ?= $(HANDOFF_BASE_DIR)/6_final.odb
 HANDOFF_BASE_GDS ?= $(HANDOFF_BASE_DIR)/6_final.gds
 HANDOFF_BASE_SPEF ?= $(HANDOFF_BASE_DIR)/6_final.spef
 HANDOFF_BASE_SDC ?= $(CURDIR)/sdc
-HANDOFF_ECO_DIR ?= $(CURDIR)/build/eco
+HANDOFF_ECO_DIR ?= $(CURDIR)/build/eco$(if $(filter first,$(SMC_TREE)),-first)
 HANDOFF_ECO_ODB ?= $(HANDOFF_ECO_DIR)/6_final.odb
 HANDOFF_ECO_GDS ?= $(HANDOFF_ECO_DIR)/6_final.gds
 HANDOFF_ECO_SPEF ?= $(HANDOFF_ECO_DIR)/6_final.spef

@@ -2,8 +2,9 @@ include = ["signoff/smc.limits.toml", "signoff/smc.power.toml"]
 name = "smc-eco"
 design = "$design_file"
 
-# revision B is built by make eco in the folder eco, from the base's final database in the folder base; the region
-# tree's build is named by -D design_file=design-eco-region.json -D eco=build/eco-region -D base=build/backend-region
+# revision B is built by make eco in the folder eco, from the base's final database in the folder base; on release
+# 1.0's tree (SMC_TREE=first) it is named by -D design_file=design-eco-first.json -D eco=build/eco-first
+# -D base=build/backend-first
 [vars]
 design_file = "design-eco.json"
 eco = "build/eco"

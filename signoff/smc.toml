@@ -2,8 +2,8 @@ include = ["signoff/smc.limits.toml", "signoff/smc.power.toml"]
 name = "smc-$variant"
 design = "$design_file"
 
-# the first release's tree by default; the region tree's build is named by -D design_file=design-region.json
-# -D synth=build/flow/smc-region/synth/synth.v -D backend=build/backend-region
+# the region tree by default; release 1.0's tree (make ... SMC_TREE=first) is named by -D design_file=design-first.json
+# -D synth=build/flow/smc-first/synth/synth.v -D backend=build/backend-first
 [vars]
 variant = "base"
 design_file = "design.json"
