@@ -306,3 +306,21 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - 5,622.3 (sign-off cell area)
      - clock_power_3
+   * - ECO 5, revision B on the region tree (route 6's database)
+     - routed, hold round, final; 297 cells added; SIGNOFF PASS smc-eco (sign-off 8)
+     - +66.3 / +205.8 (final stage); +66.3 at SS (sign-off)
+     - 0 / 0
+     - +35.0 / +11.6 (final stage); +11.6 at FF (sign-off)
+     - none
+     - 0 markers
+     - 5,651.5 (sign-off cell area)
+     - eco_5
+   * - Sign-off 8: both revisions of the region tree in the working checkout
+     - SIGNOFF PASS smc-base and smc-eco with --record, then --release
+     - +52.6 / +66.3 (A / B, sign-off)
+     - 0
+     - +11.1 / +11.6 at FF (A / B, sign-off)
+     - none
+     - 0 markers
+     - as route 6 / ECO 5
+     - signoff_8

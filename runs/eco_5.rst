@@ -1,0 +1,78 @@
+ECO 5: revision B re-derived on the region tree
+===============================================
+
+``make eco`` with the region tree's build (then ``SMC_TREE=region``, the default since commit e0db5a9), from route
+6's final database (``runs/clock_power_3.rst``) with the same patches of ``eco/`` as ECO 4 (``runs/eco_4.rst``) and
+the same scripts. The cone step, edit and repair ran in session 8 (commit c02b72a); that session ended during the
+rehang stage, and session 9 ran ``make eco`` again, which restarted at the rehang stage from the repaired database
+(``5_2_repair.odb``, kept in the build folder) and ran to the end at commit 84bbf5c, on 8 threads.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - cones
+     - 1,025 s
+     - 34 patched nets, 62 pins rewired, 1 endpoint rebuilt whole; ``new registers: 25``, ``new gates: 256``
+       (ECO 4 on release 1.0's tree: 225); ``edited netlist equal to the new one at 110 ports and every register,
+       clock gate and macro input``; changed clock gates: the four expander entry gates, the issue and the
+       register unit gates
+   * - edit
+     - 2,586 s
+     - ``281 cells added, 25 of them registers, 62 pins rewired``; chains after the change: at most 371 flops;
+       base extraction: setup +52.6 ps at SS, hold +0.9 ps at FF before and +10.1 ps after 6 hold buffers;
+       1,379 nets rerouted (522 with changed pins), 0 markers in round 1
+   * - extract, repair
+     - 76 s, 923 s
+     - after the reroute: setup +30.9 ps at SS, hold +11.1 ps at FF; 5 slew and 1 capacitance violations, 9
+       buffers in 5 nets, 1 of the change's cells resized; setup repair on the change's cells: +66.5 ps; no hold
+       violation; 74 nets rerouted, 0 markers
+   * - rehang
+     - 1,226 s
+     - ``clkbuf_eco_sink_0 (BUFx2_ASAP7_75t_SL) fed from clknet_balance_regs: 15 added flops`` (the drop
+       counter ``u_regs.late_rows_dropped_q``, 34 to 41 um from the nearest leaf buffer of its gate);
+       ``19 of 25 added flops moved to another leaf net, 1 new leaf buffers``; 16 nets rerouted, 0 markers
+   * - extract, hold
+     - 80 s, 92 s
+     - setup +66.3 ps at SS, hold +11.6 ps at FF; ``hold WNS 11.6 ps is within the margin of 10 ps; the
+       database passes unchanged``
+   * - final, GDS, models
+     - 143 s, 13 s, 51 s and 52 s
+     - ``final, slow: setup WNS 66.3 ps``, ``final, fast: ... hold WNS 11.6 ps``
+   * - count
+     -
+     - ``added 297``, resized 0, moved 0, removed 37; ``added, resized or moved 297 (limit 300)``
+
+The 297 added cells: 256 gates of the cone step, 25 registers, 6 hold buffers of the edit stage, 5 slew and 4 wire
+buffers of the repair step, and 1 leaf clock buffer. The bound of 300 is met with 3 cells to spare, against 33 in
+ECO 4: the cone step needed 31 more gates on the region build's netlist, whose synthesis differs from release
+1.0's only in the clock connections of the finer gates, so the difference lies in how the cone step matched the
+two netlists; it was not traced further.
+
+``make eco`` then failed at ``eco-frozen``, as it must when the removed cells change: 18 removed cells were not in
+revision B's ``[frozen]`` except list and 5 listed cells were no longer removed. ``make eco-frozen-update`` rewrote
+the list from the count (37 cells, commit 18aa4af).
+
+Setup after the repair step is better than revision A's (+66.3 against +52.6 ps at SS) on the same path, from
+``u_expand.decode_end_q[0][41]`` to ``u_expand.row_bits_q[259]``: the reroute of the edit stage left it at +30.9
+ps, and the setup repair on the change's cells, which holds every base cell, improved it through the change's own
+cells on that path.
+
+Sign-off
+--------
+
+``signoff run signoff/smc-eco.toml --record -j 7`` at commit 18aa4af: ``SIGNOFF PASS smc-eco: 29 passed``
+(antenna, rebuilt, levels, faults not applicable; record wrote 16 figures). Figures: setup +66.3 ps at SS, hold
++11.6 ps at FF, ``power_mw`` 25.556, ``cell_power_mw`` 2.377 (goal 2.68), ``eco_cells`` 297, clock slew at most
+42.2 ps at TT (an added drop counter flop), port skew 21.5 ps at SS, IR drop 0.96% VDD and 0.95% VSS, frozen: 0
+changes outside the except list and no entry of it unused. The worst signal slew is 319.0 ps at FF on
+``u_fifo.flag_q[47][1]``'s scan enable pin, against Liberty's 320 ps: a pass by 1 ps. That pin's net
+(``net4843``, 81 loads on a BUFx24) is the same in both revisions with the same loads; revision A's worst slew at
+FF is 295.8 ps on another pin. Where the difference comes from was not traced (the edit stage rerouted 1,379
+nets); it is listed among the weaknesses in the README. The release run and the
+own checks are in ``runs/signoff_8.rst``.

@@ -11,96 +11,93 @@ read back on a status stream. The block is built flat in ASAP7 with eleven 128x6
 ![routed layout: the FIFO SRAM on the west edge, lanes 0 to 4 each with a set-0 SRAM on the north edge and a set-1 SRAM on the south edge](runs/layout.png)
 
 Revision A, the base, and revision B, the late change built by ECO on revision A's routed database, are both
-**signed off**: `signoff run --release` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 7, `runs/signoff_7.rst`),
-and every one of the project's own checks passed on each (revision A's in sign-off 5 on the same database content,
-revision B's in sign-off 7). **Release 1.0 is commit eeaf5f3**: `make signoff` from a clean checkout of it rebuilt both revisions from the RTL
-and signed both off with every own check passing (sign-off 7's release run). See [Status](#status).
+**signed off** on release 1.1's clock tree, the region tree of the plan's Clocks section: `signoff run --release`
+gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` at commit 49e6c6e (sign-off 8, `runs/signoff_8.rst`),
+and every one of the project's own checks passed on each. The region tree cut the standard cells' power on the
+workload from 2.976 to 2.362 mW by sign-off, within the specification's goal of 2.68 mW. **Release 1.1 is
+commit 49e6c6e**, signed off in the working checkout; `make signoff` from a clean checkout of it has not been
+run yet. Release 1.0 is commit eeaf5f3. See [Status](#status).
 
 ## Targets and results
 
-Revision A's figures come from route 5's final database (built at commit eadc9d0, rebuilt with the same figures by
-`make signoff` from clean checkouts of a7b1073 in sign-off 6), judged by `signoff run --release` in sign-off 7 at
-commit eeaf5f3, unless a row names another run. Revision B's come from ECO 4's final database (`runs/eco_4.rst`,
-`make eco` at commit 46495bb) and its sign-off 7 runs at commit eeaf5f3 (`signoff run --record`, then
-`--release`), and from its own checks there. Commits after eeaf5f3 up to the README's change only records and
-documents. The SRAM has a typical-only Liberty, so figures that rest on it are estimates.
+Revision A's figures come from route 6's final database (`runs/clock_power_3.rst`, built at commit 7fccc37 with
+the region tree, then chosen by `SMC_TREE=region`), and revision B's from ECO 5's (`runs/eco_5.rst`, `make eco`
+on route 6's database at commit 84bbf5c), both judged by `signoff run --record` and `--release` in sign-off 8 at
+commit 49e6c6e, with the own checks run there, unless a row names another run. Commits after 49e6c6e change
+only records, documents and the layout picture. The SRAM has a typical-only Liberty, so figures
+that rest on it are estimates. Release 1.0's figures (route 5, ECO 4, sign-off 7) are in the last column.
 
-| Target | Specification | Revision A | Revision B | Run |
-|---|---|---|---|---|
-| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +8.3 ps worst over modes and corners, on the core reset port's path | +8.3 ps, on the same path | sign-off 7 (slack) |
-| Hold | 10 ps uncertainty | +12.2 ps worst, at FF | +12.1 ps worst, at FF | sign-off 7 (slack) |
-| Shift mode | 100 MHz | met, resets held released | met (setup +339.2 ps at SS) | sign-off 7 (slack) |
-| Cells | about 48,000 (limit 96,000) | 40,570 synthesized at LANES = 5; 45,869 placed | 40,652 synthesized; 46,112 placed | sign-off 7 (size, placement) |
-| SRAMs | eleven 128x64 two-port | 11 | 11 | sign-off 7 (macros) |
-| Starting utilization | 54% | 54.00% (core 153.198 x 95.850 um); 61.9% after routing | the base's floorplan; 62.1% after routing | `make floorplan-check` on route 5; sign-off 7 (placement) |
-| Aspect ratio | 1.6:1 | 1.598:1 (die 155.358 x 98.010 um) | the same die | `make floorplan-check` on route 5 |
-| Merge rate | 112 cycles for a slot of eight 14-symbol sections | 112 (`bench_merge_cycles`) | 112 | sign-off 7 (bench) |
-| Section to first row write | at most 9 cycles without contention | 8 (`LATENCY_MAX`, window run) | at most 9 (bench check in late_drop and late_merge) | sign-off 7 (bench) |
-| Scan chains | at most 600 flops, planned 560 | 16 chains, at most 355 flops; every chain flushed | 16 chains, at most 372 flops; every chain flushed | `make scan-sim`: route 5 (A), sign-off 7 (B) |
-| SLVT share | at most 28% | 7.0% of cells (3,212 of 45,869) | 7.1% (3,281 of 46,112) | `make slvt-check`: route 5 (A), sign-off 7 (B) |
-| Core skew, insertion delay | 80 ps, at most 350 ps | 61.8 ps, 341.3 ps at SS | 62.3 ps, 343.1 ps at SS | `make tree-report`: route 5 (A), sign-off 7 (B) |
-| Idle power | at most 15% of full load | 13.87% (0.675 of 4.864 mW, workload at 72% merge duty) | 13.84% (0.678 of 4.896 mW) | `make idle-power`: route 5 (A), sign-off 7 (B) |
-| Static IR drop | 2% per rail | 0.97% VDD, 0.95% VSS | 0.97% | sign-off 7 (ir) |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, none on M8 or M9 | routed on M2 to M7, none on M8 or M9 | route 5; sign-off 7 (routing figures) |
-| Routing, DRC, LVS | no marker, no class of error beyond a stock block's, every pin on its net | routing, drc (36 of 160 windows), lvs, grid, macros, placement pass | the same checks pass, and frozen | sign-off 7 |
-| Slew | Liberty's 320 ps | no pin over, worst 297.5 ps at FF | no pin over, worst 295.3 ps at FF | sign-off 7 (electrical) |
-| Clock slew | 60 ps at TT | no pin over, worst 47.8 ps | no pin over, worst 47.5 ps | sign-off 7 (clocks) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | 100% of lines, 99.1% of branches | sign-off 7 (coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | 86.7% (26 of 30), 85% (17 of 20) | sign-off 7 (mutants) |
-| ECO size | at most 300 cells added, resized or moved | not applicable | 267 added, none resized or moved, 24 removed | sign-off 7 (goals), `make eco` count |
-| Power on the workload, TT | reported, no bound | 26.16 mW | 26.17 mW | sign-off 7 (power) |
+| Target | Specification | Revision A | Revision B | Run | Release 1.0 (A / B) |
+|---|---|---|---|---|---|
+| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +52.6 ps worst over modes and corners, at SS in the expander's row path | +66.3 ps, on the same path | sign-off 8 (slack) | +8.3 / +8.3 ps |
+| Hold | 10 ps uncertainty, 6 ps margin at FF by the plan | +11.1 ps worst, at FF | +11.6 ps worst, at FF | sign-off 8 (slack) | +12.2 / +12.1 ps |
+| Shift mode | 100 MHz | met (setup +412.1 ps at SS) | met (setup +411.3 ps at SS) | sign-off 8 (slack) | met |
+| Cells | about 48,000 (limit 96,000) | 40,570 synthesized at LANES = 5; 43,695 standard cells routed | 40,652 synthesized; 43,955 routed | sign-off 8 (size), `make slvt-check` | 40,570 / 40,652 synthesized |
+| SRAMs | eleven 128x64 two-port | 11 | 11 | sign-off 8 (macros) | 11 |
+| Starting utilization | 54% | 54.00% (core 153.198 x 95.850 um) | the base's floorplan | `make floorplan-check` in sign-off 8 | 54.00% |
+| Aspect ratio | 1.6:1 | 1.598:1 (die 155.358 x 98.010 um) | the same die | `make floorplan-check` in sign-off 8 | 1.598:1 |
+| Merge rate | 112 cycles for a slot of eight 14-symbol sections | 112 (`bench_merge_cycles`) | 112 | sign-off 8 (bench) | 112 |
+| Section to first row write | at most 9 cycles without contention | 8 (`LATENCY_MAX`, window run) | at most 9 (bench check in late_drop and late_merge) | sign-off 8 (bench) | 8 / at most 9 |
+| Scan chains | at most 600 flops, planned 560 | 16 chains, at most 355 flops; every chain flushed | 16 chains, at most 371 flops; every chain flushed | `make scan-sim` in sign-off 8 | 355 / 372 |
+| SLVT share | at most 28% | 8.1% of cells (3,549 of 43,695) | 8.2% (3,625 of 43,955) | `make slvt-check` in sign-off 8 | 7.0% / 7.1% |
+| Core skew, insertion delay | 80 ps, at most 350 ps; 75 and 345 ps by the plan | 51.7 ps, 242.5 ps at SS | 48.7 ps, 240.6 ps at SS | `make tree-report` in sign-off 8 | 61.8 / 62.3 ps, 341.3 / 343.1 ps |
+| Standard-cell power on the workload, TT | `cell_power_mw` at most 2.68 mW | 2.362 mW | 2.377 mW | sign-off 8 (goals) | 2.976 mW (A; the goal was not yet in the limits) |
+| Standard-cell power, power bench window | at most 4.38 mW (release 1.0 less 10%) | 3.947 mW | 3.977 mW | `make idle-power` in sign-off 8 | 4.864 / 4.896 mW |
+| Idle power | at most 0.50 mW, and at most 15% of full load | 0.410 mW, 10.38% | 0.411 mW, 10.34% | `make idle-power` in sign-off 8 | 0.675 mW, 13.87% / 0.678 mW, 13.84% |
+| Static IR drop | 2% per rail | 0.96% VDD, 0.95% VSS | 0.96% VDD, 0.95% VSS | sign-off 8 (ir) | 0.97% |
+| Signal layers | M1 to M7, M8 and M9 for power | none above M7 | none above M7 | sign-off 8 (routing) | the same |
+| Routing, DRC, LVS | no marker, no class of error beyond a stock block's, every pin on its net | routing, drc, lvs, grid, macros, placement pass | the same checks pass, and frozen | sign-off 8 | pass |
+| Slew | Liberty's 320 ps | no pin over, worst 303.6 ps at SS | no pin over, worst 319.0 ps at FF | sign-off 8 (electrical) | 297.5 / 295.3 ps |
+| Clock slew | 60 ps at TT | no pin over, worst 41.5 ps | no pin over, worst 42.2 ps | sign-off 8 (clocks) | 47.8 / 47.5 ps |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | 100% of lines, 99.1% of branches | sign-off 8 (coverage) | the same |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | 86.7% (26 of 30), 85% (17 of 20) | sign-off 8 (mutants) | the same |
+| ECO size | at most 300 cells added, resized or moved | not applicable | 297 added, none resized or moved, 37 removed | sign-off 8 (goals), `make eco` count | 267 added, 24 removed |
+| Power on the workload, TT | reported, no bound | 25.54 mW | 25.56 mW | sign-off 8 (power) | 26.16 / 26.17 mW |
 
 ## Status
 
-The first release's RTL is the content of commit 5df4c45. Since then `rtl/` has gained only the clock option
-package (`smc_tree_pkg`), whose default keeps the first release's clocking: the default build synthesizes to the
-same netlist, connection for connection (40,581 cells), and matches the first passing RTL cycle for cycle in all
-twelve bench runs. At that RTL, synthesis gives 7,866.8 um2 of cells (Liberty), of which 3,089.8 um2 is the eleven
-SRAMs, and 54% gives a core of 153.198 x 95.850 um and a die of 155.358 x 98.010 um. The clock gate rules of the
-interface specification are assertions in `tests/assertions/`, bound into every gate master of the kit, a source
-of the design that synthesis does not read. The bench (`tb/`, `tests/cases/`) and the power bench and measurement
+Release 1.1 changes the clocking and nothing else of the design. `rtl/` differs from release 1.0 in the clock
+option package (`smc_tree_pkg`, `RegionGates` set), by which every finer clock gate of a unit and each SRAM port
+gate of a lane takes its unit gate's output in place of the free clock. The unit gates become region gates beside
+the root, so the trunk stops with its regions in idle. The flow builds the designed tree of `flow/clock.tcl`
+(plan, Clocks). Both builds match the first passing RTL cycle for cycle in all twelve bench runs (`make
+compare-first`, sign-off 8 for release 1.1). The clock gate rules of the interface specification are assertions in
+`tests/assertions/`, bound into every gate master of the kit, and `make gate-check` runs them on the RTL and on the
+final netlist with every gate cell watched. The bench (`tb/`, `tests/cases/`) and the power bench and measurement
 in `tests/power/` (except `clock_breakdown.tcl`) are locked with the limits, as released in 1.0.
 
-The specification's limits now hold a power goal, `cell_power_mw` (standard-cell power on the workload,
-`power_mw - macro_power_mw`, at most 2.68 mW), which release 1.0's tree misses at 2.976 mW. It stands open in
-`signoff/pending` for both revisions, so that `signoff run` on the default build gives SIGNOFF OPEN on that goal
-alone. Release 1.0 was signed off against the limits of its commit, before the goal existed.
-
-Release 1.1, the region tree (plan, Clocks), is built with `SMC_TREE=region` and is not yet the default. Its
-revision A is routed (route 6, `runs/clock_power_3.rst`, at commit 7fccc37). On it `signoff run` passed 28 checks
-and failed only goals and record, both on the region build's improvements read against the default build's
-records: the goal passes at 2.362 mW (release 1.0: 2.976), so its pending row covers nothing, and `runs/signoff.csv`
-holds release 1.0's figures. `make idle-power` gives 0.410 mW idle and 3.947 mW on the workload (release 1.0: 0.675
-and 4.864), and skew and insertion are 51.7 ps and 242.5 ps at SS (61.8 and 341.3). The project's own checks pass
-on it. Revision B has not yet been derived on the region tree, so the default stays release 1.0's tree, the goal
-stays open for the default build, and release 1.1 is not named yet.
-
-Revision A is signed off. `signoff run --release` on route 5's database at commit eeaf5f3 gave `SIGNOFF PASS
-smc-base: 30 passed` (frozen, antenna, rebuilt and levels not applicable), with record and faults among the passed.
-Its own checks passed on the same database content in sign-off 5: floorplan, tree report, four-state simulation,
-scan shift simulation, SLVT share, idle power and the clock gate check. Margins: skew 18.2 ps and insertion 8.7 ps
-below their limits at SS, hold 12.2 ps at FF, setup 8.3 ps on the reset port's path, whose input delay counts from
-the mean clock arrival.
+Revision A is route 6 (`runs/clock_power_3.rst`): the region tree at the clock tree stage (`runs/clock_power_2.rst`,
+attempt e, after four recorded attempts), routed with 0 markers once the trunk's double-width rule was dropped.
+`signoff run --release` at commit 49e6c6e gave `SIGNOFF PASS smc-base: 30 passed` (frozen, antenna, rebuilt and
+levels not applicable). Its own checks passed in sign-off 8: floorplan, tree report, four-state simulation, scan
+shift simulation, SLVT share, idle power and the clock gate check. Margins: skew 23.3 ps and insertion 102.5 ps
+below the plan's 75 and 345 ps at SS, hold 11.1 ps at FF, setup 52.6 ps.
 
 Revision B is specified in the interface specification's revision B section and modelled (`model/smc_model.py
 --revision b`). Its RTL and bench changes are patches in `eco/`, and `make eco-bench` passes its fifteen runs.
-`make eco` builds it from revision A's final database: cone step (225 gates, 25 registers, 24 cells removed), edit
-and route with every signal wire taken up, repair of slew, of setup on the change's own cells and of hold, rehang
-(added flops on the nearest leaf net of their clock gate, three a leaf, and flops farther than 25 um from every leaf
-buffer on a leaf buffer of their own), a hold round by the final wires, fill and stream. ECO 4 (`runs/eco_4.rst`)
-gave a clean route, 267 cells added against the bound of 300, and on its database `signoff run --record` gave
-`SIGNOFF PASS smc-eco: 29 passed`, then `signoff run --release` passed too (sign-off 7); revision B's own checks
-(tree report, four-state simulation, scan shift, SLVT share, idle power, clock gate check) all passed. Its first
-sign-off had failed gate simulation at power-up on a bench fault, which was corrected (`runs/checks_bad_input.rst`).
+`make eco` builds it from revision A's final database: cone step, edit and route, repair of slew, of setup on the
+change's own cells and of hold, rehang (added flops on the nearest leaf net of their clock gate, three a leaf, and
+flops farther than 25 um from every leaf buffer on a leaf buffer of their own), a hold round by the final wires,
+fill and stream. ECO 5 (`runs/eco_5.rst`) re-derived it on the region tree: 256 cone gates and 25 registers (225
+and 25 on release 1.0's tree), a clean route, and 297 cells added against the bound of 300. `signoff run
+--record`, then `--release`, gave `SIGNOFF PASS smc-eco: 30 passed` in sign-off 8, and its own checks (tree
+report, four-state simulation, scan shift, SLVT share, idle power, clock gate check) all passed.
 
-`make handoff` builds the views of both revisions (`doc/integration.rst`, which gives revision B's insertion delays
-and chains).
+`make handoff` builds the views of both revisions (`doc/integration.rst`, which gives the insertion delays, the
+clock gating, the power figures and revision B's changes).
 
-Release 1.0 is commit eeaf5f3. Sign-off 7's release run, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of it, rebuilt revision A to GDS and revision B by `make eco` (267 cells added, the same at every stage as
-ECO 4), gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco`, and passed every own check of both revisions
-(`runs/signoff_7.rst`), each against the limits of its commit. Open on main: the power goal in `signoff/pending`; the items listed in the integration note's open items
-(SRAM layout, hold margin at the top) are for the chip.
+Weaknesses, listed and left as they are: revision B's count of 297 leaves 3 cells of room below the bound of
+300 (33 on release 1.0's tree). Revision B's worst signal slew is 319.0 ps at FF against Liberty's 320 ps, on a
+scan enable pin in the FIFO (`u_fifo.flag_q[47][1]`). That pin's net has the same driver and loads in both
+revisions, and revision A's worst slew at FF is 295.8 ps; the cause of the rise was not traced.
+
+Release 1.1 is commit 49e6c6e, signed off in the working checkout in sign-off 8. `make signoff` from a clean
+checkout of it, which rebuilds both revisions from the RTL, has not been run yet. Release 1.0 is commit eeaf5f3:
+`make signoff` from a clean checkout of it rebuilt both revisions and signed both off (sign-off 7,
+`runs/signoff_7.rst`), against the limits of that commit, which held no power goal; on main, release 1.0's tree
+is still built by `SMC_TREE=first` (`rtl/first/`, `flow/clock_first.tcl`), and it misses the power goal that
+the limits now hold (2.976 mW against 2.68). The items listed in the integration note's open items (SRAM layout,
+hold margin at the top) are for the chip.
 
 ## Layout of the repository
 
