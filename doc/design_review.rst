@@ -226,15 +226,19 @@ column says so and the test column names the run that shows it.
      - medium
      - Revision B puts at most three flops on a leaf, and a flop with no leaf of its gate within 25 um gets a leaf
        buffer of its own. Revision B is re-derived on the region tree and judged by its own tree report and clock
-       slew. The first release's tree stays buildable only until the region tree is signed off.
-     - revision B's ``make eco``, tree report and sign-off on the region tree (not run yet)
+       slew. The first release's tree stays buildable behind ``SMC_TREE=first``.
+     - ECO 5 (runs/eco_5.rst): 19 of 25 added flops moved to another leaf, the drop counter's 15 on a leaf buffer
+       of their own; revision B's tree report in sign-off 8 (skew 48.7 ps, insertion 240.6 ps at SS, against
+       revision A's 51.7 and 242.5 ps) and clock slew at most 42.2 ps at TT
    * - C11
      - Revision B's flops may have no leaf of their gate nearby, and enable patches would land beside the root
        with no free sites.
      - medium
      - As C10 for the leaves. Patched enable cones are placed by the ECO's legalization with a free site at each
        side, and the gating checks at the region gates are timed in revision B's sign-off.
-     - revision B's ``make eco`` and sign-off on the region tree (not run yet)
+     - ECO 5 and sign-off 8: the cone step's cells legalized with every base cell held and routed with 0
+       markers; revision B's sign-off slack (setup +66.3 ps at SS, hold +11.6 ps at FF). Whether sign-off's slack
+       includes the clock gating checks of the region gates was not read out
    * - C12
      - Chains stitched by location cross regions and the ungated registers, so shift hold could fail at FF, and
        revision B's new chain links have no hold check.

@@ -123,3 +123,6 @@ ICGx8DC, SLVT), ``make xcheck`` on the region RTL passes, ``make scan-sim`` and 
 
 The region build is not yet the default: revision B has not been derived on it, so the goal stays open in
 ``signoff/pending`` for the default build.
+
+Revision B was then derived on route 6 (ECO 5, ``runs/eco_5.rst``), the region tree became the default build
+(commit e0db5a9), and both revisions were signed off on it (sign-off 8, ``runs/signoff_8.rst``).
