@@ -7,9 +7,10 @@ for its 32 transmit ports. This note gives what the chip needs to place, connect
 block. The behaviour at the ports is specified in the SMC interface specification, and the structure behind it in
 the SMC design plan.
 
-Every figure below names the run that made it. They come from route 4, from sign-off 4 on route 4's final database,
-and from the hand-off views of that database. Route 5 rebuilt that database from an empty build folder and repeated
-it exactly, and sign-off 5 on it passed, so the figures stand for revision A as signed off.
+Every figure below names the run that made it. This note describes release 1.1, whose core clock runs through the
+region tree of the SMC design plan (Clocks, Region tree). Revision A's figures come from route 6, revision B's from
+ECO 5 on route 6's final database, and both from sign-off 8 on those databases and from their hand-off views.
+Release 1.0, with the tree builder's clock tree, is described by this note as it stands at commit eeaf5f3.
 
 Views
 -----
@@ -21,7 +22,7 @@ OpenROAD session of its own, from the functional constraints without the board's
 abstract and the three models against the database's ports, the GDS against the abstract's outline, the netlist
 with the SPEF under the constraints of each mode, and the netlist with supplies for a connection of every cell.
 
-.. list-table:: Hand-off views (route 4, 3 min 20 s on 4 threads)
+.. list-table:: Hand-off views of revision A (route 6, 5 min 32 s on 4 threads)
    :header-rows: 1
    :widths: 18 14 68
 
@@ -29,39 +30,40 @@ with the SPEF under the constraints of each mode, and the netlist with supplies 
      - Bytes
      - Content
    * - ``smc.gds``
-     - 65,891,930
+     - 62,804,748
      - Layout, a copy of the final GDS. The SRAM cells ``fakeregfile_128x64`` are empty, because the kit gives the
        SRAM no layout. The memory's own layout must be merged at the top.
    * - ``smc.lef``
-     - 40,038
+     - 40,039
      - Abstract. Signal pins on M4 (west and east edges) and M5 (south and north edges), supply pins on M9, and
        obstructions over the whole block on M1 to M9, so the top routes no wire across it.
    * - ``smc.v``
-     - 5,671,515
+     - 5,252,440
      - Final netlist with scan, without fill, tap and decap cells.
    * - ``smc_pg.v``
-     - 7,047,957
-     - The same netlist with VDD and VSS connected on every cell (45,880 cells).
+     - 6,563,662
+     - The same netlist with VDD and VSS connected on every cell (43,706 cells).
    * - ``smc_ss.lib``, ``smc_tt.lib``, ``smc_ff.lib``
-     - 196,527, 196,160, 195,983
+     - 196,357, 196,072, 195,949
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with the clock tree path of
        each clock port. VDD and VSS appear as inputs of no capacitance.
    * - ``smc.spef``
-     - 81,719,574
+     - 77,986,895
      - Extracted parasitics. One file serves all three corners, because the kit's extraction rules have one
        corner.
    * - ``smc_func.sdc``, ``smc_shift.sdc``
      - 4,594, 3,641
      - The block's constraints of each mode, as sign-off reads them.
    * - ``clock_latency.txt``
-     - 3,826
+     - 3,852
      - Insertion delay of each clock at each corner (see `Clocks`_).
    * - ``scan_chains.txt``
      - 939
      - Chains traced in the netlist (see `Scan`_).
 
-Read together at SS, the netlist, the SPEF and the functional constraints give a worst setup slack of +8.3 ps,
-which equals sign-off 4's worst over modes and corners.
+Read together at SS, the netlist, the SPEF and the functional constraints give a worst setup slack of +52.6 ps
+(route 6's views), which equals sign-off 8's worst over modes and corners, on the expander's path from
+``u_expand.decode_end_q[0][41]`` to ``u_expand.row_bits_q[259]``.
 
 The models hold nominal delays, because ``write_timing_model`` sets the constraints' derates aside. The top applies
 its own on-chip variation to them. The 10% derate that the block puts on the SRAM is not in the models. Each output
@@ -100,9 +102,10 @@ Ports
 The specification's budgets are input and output delays measured from the mean arrival of the clock at the block's
 registers. An input budget is the time after that edge by which the data reaches the port. An output budget is the
 time that the block leaves to the receiver before the next edge. Every minimum delay is 0. The model figures are
-measured at the block's clock port, at SS for setup and clock to output (at 11.5 fF) and at FF for hold.
+measured at the block's clock port, at SS for setup and clock to output (at 11.5 fF) and at FF for hold, each the
+largest over the rising and falling arcs of the ports in its row.
 
-.. list-table:: Port budgets and model figures (route 4, hand-off views)
+.. list-table:: Port budgets and model figures (route 6, hand-off views)
    :header-rows: 1
    :widths: 26 6 10 12 12 34
 
@@ -117,49 +120,49 @@ measured at the block's clock port, at SS for setup and clock to output (at 11.5
      - mac_clk
      - west, M4
      - 1,100
-     - setup at most 444.0, hold at most 68.7
+     - setup at most 448.7, hold at most 50.5
    * - ``ing_tready``
      - out
      - mac_clk
      - west, M4
      - 1,150
-     - clock to output 329.2
+     - clock to output 295.1
    * - ``tim_strobe``, ``tim_frame``, ``tim_subframe``, ``tim_slot``, ``tim_symbol``
      - in
      - core_clk
      - south, M5
      - 450
-     - setup at most 182.1, hold at most 102.3
+     - setup at most 341.6, hold at most 65.9
    * - ``mask_valid``, ``mask_ports``, ``mask_symbol``, ``mask_slot``
      - out
      - core_clk
      - east, M4
      - 650
-     - clock to output 561.2 (``mask_valid``), 474.2 (``mask_ports``)
+     - clock to output 376.2 (``mask_valid``), 370.7 (``mask_ports``)
    * - ``sts_tdata``, ``sts_tvalid``, ``sts_tlast``
      - out
      - core_clk
      - east, M4
      - 500
-     - clock to output 504.5
+     - clock to output 429.2
    * - ``sts_tready``
      - in
      - core_clk
      - east, M4
      - 500
-     - setup 142.0, hold 105.4
+     - setup 305.3, hold 54.6
    * - ``core_rst_n``
      - in
      - async
      - south, M5
      - 625, within a maximum delay of 1,000
-     - setup -254.0, no hold
+     - setup -150.4, no hold
    * - ``mac_rst_n``
      - in
      - async
      - west, M4
      - 625, within a maximum delay of 1,000
-     - setup -147.1, no hold
+     - setup -110.4, no hold
    * - ``scan_en``
      - in
      - core_clk
@@ -171,28 +174,31 @@ measured at the block's clock port, at SS for setup and clock to output (at 11.5
      - mac_clk
      - north, M5
      - 625
-     - setup -15.6, hold 23.7, clock to output 540.1
+     - setup 28.0, hold 3.1, clock to output 433.7
    * - ``scan_in[15:1]``, ``scan_out[15:1]``
      - in, out
      - core_clk
      - north, M5
      - 625
-     - setup at most -77.4, hold at most 118.4, clock to output 672.6
+     - setup at most 25.0, hold at most 75.9, clock to output 539.2
 
 ``core_clk`` and ``core_rst_n`` enter in the middle of the south edge (x = 71.9 and 72.9 um), and ``mac_clk`` and
-``mac_rst_n`` on the west edge (y = 83.1 and 80.3 um). ``mask_slot[5:1]`` and ``sts_tdata[55:49]`` are constant 0.
-In the shift mode every port has a budget of 3,000 ps of the tester's 10 ns period.
+``mac_rst_n`` on the west edge (y = 83.1 and 78.9 um in route 6's abstract). ``mask_slot[5:1]`` and
+``sts_tdata[55:49]`` are constant 0. In the shift mode every port has a budget of 3,000 ps of the tester's 10 ns
+period.
 
 Clocks
 ------
 
 ``core_clk`` (800 MHz) and ``mac_clk`` (390.625 MHz) are asynchronous to each other, and the block needs no phase
-relation between them. Each has its own tree inside the block. The table gives the insertion delay from the clock
-port, with the port driven ideally, extracted wires and no derate. The earliest sink of ``core_clk`` is an SRAM
-clock pin, which the tree clocks ahead of the registers to cover the SRAM's hold. The register mean is the reference
-of every port budget, and the top should balance the registers that exchange data with the block to it.
+relation between them. Each has its own tree inside the block. The core tree is the region tree of the SMC design
+plan, in which every core register clock pin passes the same levels below the root buffer (see `Clock gating`_).
+The table gives the insertion delay from the clock port, with the port driven ideally, extracted wires and no
+derate. The earliest sink of ``core_clk`` is an SRAM clock pin, which the tree clocks ahead of the registers to
+cover the SRAM's hold. The register mean is the reference of every port budget, and the top should balance the
+registers that exchange data with the block to it.
 
-.. list-table:: Insertion delay at the block's clock ports in ps (route 4, hand-off views)
+.. list-table:: Insertion delay at the block's clock ports in ps (route 6, hand-off views)
    :header-rows: 1
 
    * - Clock
@@ -203,49 +209,72 @@ of every port budget, and the top should balance the registers that exchange dat
      - Port capacitance (fF)
    * - core_clk
      - SS
-     - 194.0
-     - 286.4
-     - 322.8
-     - 8.1
+     - 145.7
+     - 193.1
+     - 226.5
+     - 8.9
    * - core_clk
      - TT
-     - 142.5
-     - 209.1
-     - 237.0
-     - 8.3
+     - 111.6
+     - 150.2
+     - 182.8
+     - 9.1
    * - core_clk
      - FF
-     - 112.6
-     - 165.1
-     - 192.9
-     - 8.4
+     - 93.2
+     - 127.7
+     - 160.3
+     - 9.4
    * - mac_clk
      - SS
-     - 184.9
-     - 201.5
-     - 259.1
-     - 8.5
+     - 132.3
+     - 148.3
+     - 161.9
+     - 3.2
    * - mac_clk
      - TT
-     - 134.2
-     - 147.0
-     - 195.6
-     - 8.6
+     - 100.2
+     - 111.7
+     - 122.9
+     - 3.4
    * - mac_clk
      - FF
-     - 105.5
-     - 116.4
-     - 159.6
-     - 8.8
+     - 82.1
+     - 91.6
+     - 102.1
+     - 3.7
 
 The top's own driver adds its delay to these figures. With the board's BUFx4 on the port, as the block's
-constraints have it, ``make tree-report`` on route 4 gave a register mean of 311.7 ps and a latest register of
-341.3 ps at SS (limit 350), and 174.8 and 199.6 ps at FF, with a register skew of 61.8 ps at SS (limit 80).
+constraints have it, ``make tree-report`` in sign-off 8 gave for route 6 a register mean of 215.5 ps and a latest
+register of 242.5 ps at SS (limit 350), and 136.1 and 164.6 ps at FF, with a register skew of 51.7 ps at SS
+(limit 80).
 
 The models carry the earliest and latest sink as the minimum and maximum clock tree path of each clock port. Note
 that OpenROAD's ``clock_tree_synthesis -insertion_delay`` balances on the mean of the rising and falling maximum,
-335.0 ps for ``core_clk`` at SS, which lies 49 ps above the register mean. A top that balances on the register
-mean must set that target itself.
+233.6 ps for ``core_clk`` at SS in route 6's model, which lies 40.5 ps above the register mean. A top that balances
+on the register mean must set that target itself.
+
+Clock gating
+~~~~~~~~~~~~
+
+The block gates its own clocks. Each core unit (parser, expander, merge issue, each of the five lanes, builder and
+registers) has one region gate beside the root buffer, which is the unit's clock gate. The unit's finer gates, and
+a lane's SRAM port gates, are clocked by its output, as the SMC interface specification describes under Power,
+Clock gates. Leaves are clustered by load and reach, with no dummy loads, and the branches are balanced by delay
+below their region gates. The FIFO's read side and the core reset synchronizer stay on the ungated trunk, and the
+MAC tree has no region gate.
+
+In idle (strobes running, no sections) the parser, expander and register regions stop, and the builder, merge
+issue and lane regions run only in the cycles after a strobe that the specification lists. The core clock then
+runs from the port through the root buffer to the cells beside it, and on to the FIFO's read side and the reset
+synchronizer. ``scan_en`` is the test enable of every gate (see `Scan`_), so all gates are open in shift, and every
+gate is open while its domain is in reset.
+
+Nothing at the ports changes. The block has no gate enable or clock control pin, and the pins, budgets and reset
+and configuration sequence are those of release 1.0.
+
+``make idle-power`` in sign-off 8 gave route 6 a standard-cell power of 0.410 mW in idle against 3.947 mW on the
+workload (10.38%, limit 15%), where release 1.0's tree gave 0.675 and 4.864 mW (13.87%, route 5).
 
 Reset and configuration
 -----------------------
@@ -275,7 +304,7 @@ the core flops on ``core_clk``. ASAP7's scan flop has only an inverted output, s
 flops inverts. The two flops of the core reset synchronizer have an asynchronous reset and no scan twin, so they
 are on no chain. The clock gates take ``scan_en`` as their test enable.
 
-.. list-table:: Scan chains (route 4, traced in the hand-off netlist)
+.. list-table:: Scan chains (route 6, traced in the hand-off netlist)
    :header-rows: 1
 
    * - Chain
@@ -313,11 +342,11 @@ VDD and VSS enter on M9 only. Each has 14 straps 1.6 um wide that run the full h
 straps at x = 4.68 + 10.8k um, for k = 0 to 13. The top connects its bumps or its M9 grid to these straps and draws
 no other supply pin.
 
-Sign-off 4 judged the block's own static IR drop with the chip's bump sites as sources: 16 um pads on a 50 um pitch
+Sign-off 8 judged the block's own static IR drop with the chip's bump sites as sources: 16 um pads on a 50 um pitch
 for each rail, VSS half a pitch off VDD in both directions, each fed as points on the M9 straps under the pad. At a
-block power of 26.2 mW (TT, with 1.2 mW added for each SRAM) it gave:
+block power of 25.54 mW on route 6 (TT, with 1.2 mW added for each SRAM) it gave:
 
-.. list-table:: Static IR drop and what is left for the chip (sign-off 4, 0.70 V)
+.. list-table:: Static IR drop and what is left for the chip (sign-off 8, route 6, 0.70 V)
    :header-rows: 1
 
    * - Rail
@@ -325,17 +354,17 @@ block power of 26.2 mW (TT, with 1.2 mW added for each SRAM) it gave:
      - Limit
      - Left for the chip
    * - VDD
-     - 0.97% (6.76 mV)
+     - 0.96% (6.69 mV)
      - 2%
-     - 1.03% (7.24 mV)
+     - 1.04% (7.31 mV)
    * - VSS
-     - 0.95% (6.64 mV)
+     - 0.95% (6.62 mV)
      - 2%
-     - 1.05% (7.36 mV)
+     - 1.05% (7.38 mV)
 
 The drops of the levels add, so the chip's package, bumps and grid down to the block's M9 straps must stay within
 what is left. Bumps that do not sit over the straps as assumed change the block's own drop, which must then be
-judged again. Four instances draw about 105 mW at full load.
+judged again. Four instances draw about 102 mW at full load (sign-off 8).
 
 Estimates
 ---------
@@ -345,8 +374,9 @@ The SRAM has a typical Liberty only, which every corner takes. These figures res
 * setup and hold of every path that starts or ends at an SRAM, including the merge loop, at SS and FF, and so the
   model arcs of ``ing_tdata``, which writes the FIFO's SRAM through hold buffers alone;
 * the SRAM clock pins' load on the tree, and so the earliest sink of ``core_clk`` at SS and FF;
-* the block's power (26.2 mW), the IR drop figures above and the power of four instances;
-* idle power against the workload, 13.87% on route 4.
+* the block's power (25.54 mW), the IR drop figures above and the power of four instances;
+* idle power against the workload, 10.38% for revision A and 10.34% for revision B (``make idle-power`` in
+  sign-off 8).
 
 Revisions A and B
 -----------------
@@ -357,16 +387,18 @@ and reset and configuration sequence. What differs:
 
 * register 0x004E reads ``LATE_ROWS_DROPPED`` (16 bits, saturating) in revision B and 0 in revision A, and late
   sections of the slot last handed off merge their rows from the compile point plus two;
-* the scan chains: revision B adds 25 registers to existing chains, which then hold at most 372 flops (chain 7,
-  which no longer inverts), against 355 in revision A; chain ports and clocks are unchanged;
-* the cells: 267 added (225 gates and 25 registers of the change, one leaf clock buffer for the drop counter's
-  flops, and 16 repair and hold buffers), 24 removed, none of the base's cells moved or resized (``make eco``'s
-  count, ECO 4, ``runs/eco_4.rst``);
-* the clock tree: one added leaf buffer, ``clkbuf_eco_sink_0``, on the same branch of ``u_regs``'s clock gate
-  as the leaf buffers beside it. The insertion delays move by at most 3.2 ps (table below), and the block's port
-  timing and its budgets are those of revision A.
+* the scan chains: revision B adds 25 registers to chains 4 to 7, which then hold 359, 356, 359 and 371 flops
+  (traced in ECO 5's hand-off netlist), so the longest holds 371 against 355 in revision A, and chain 5 no longer
+  inverts; chain ports and clocks are unchanged;
+* the cells: 297 added against the limit of 300 (256 gates and 25 registers of the change, one leaf clock buffer
+  for the drop counter's flops, 6 hold buffers, and 5 slew and 4 wire buffers of the repair), 37 removed, none of
+  the base's cells moved or resized (``make eco``'s count, ECO 5, ``runs/eco_5.rst``);
+* the clock tree: one added leaf buffer, ``clkbuf_eco_sink_0``, fed like the leaf buffers beside it from the
+  balance buffer below the registers unit's region gate. The insertion delays move by at most 1.3 ps (table
+  below). ECO 5's models differ from route 6's by at most 8.5 ps in any figure of the port table (``sts_tready``
+  setup, 296.8 against 305.3 ps), and revision B's budgets are those of revision A.
 
-.. list-table:: Revision B's insertion delays, in ps (``clock_latency.txt`` of its hand-off views, ECO 4)
+.. list-table:: Revision B's insertion delays, in ps (``clock_latency.txt`` of its hand-off views, ECO 5)
    :header-rows: 1
 
    * - Clock
@@ -376,49 +408,54 @@ and reset and configuration sequence. What differs:
      - Latest sink
    * - core_clk
      - SS
-     - 194.6
-     - 288.6
-     - 324.5
+     - 144.8
+     - 194.3
+     - 225.4
    * - mac_clk
      - SS
-     - 185.0
-     - 201.5
-     - 255.9
+     - 131.6
+     - 148.0
+     - 161.5
    * - core_clk
      - TT
-     - 143.0
-     - 210.6
-     - 239.0
+     - 110.9
+     - 151.1
+     - 181.6
    * - mac_clk
      - TT
-     - 134.6
-     - 147.0
-     - 192.7
+     - 99.7
+     - 111.5
+     - 122.7
    * - core_clk
      - FF
-     - 113.1
-     - 166.4
-     - 194.6
+     - 92.6
+     - 128.4
+     - 159.0
    * - mac_clk
      - FF
-     - 105.8
-     - 116.4
-     - 157.0
+     - 81.8
+     - 91.4
+     - 101.9
 
-Revision B's figures from its own sign-off (ECO 4's database, ``runs/eco_4.rst``): setup +8.3 ps at SS on the core
-reset port's path, as revision A; hold +12.1 ps at FF; clock slew at most 47.5 ps at TT; block power 26.17 mW;
-static IR drop 0.97% on VDD, so what is left for the chip is about revision A's. With the board's BUFx4 on the clock
-port, ``make tree-report`` gave a register mean of 314.0 ps, a latest register of 343.1 ps (limit 350) and a
-register skew of 62.3 ps at SS. The hand-off netlist read with its SPEF gave setup +8.3 ps and hold +21.0 ps at SS
-in functional mode. ``make handoff`` builds revision B's views into ``build/handoff/eco`` from the ECO's final
-database.
+Revision B's figures from sign-off 8 on ECO 5's database (``runs/signoff_8.rst``): setup +66.3 ps at SS on the same
+expander path as revision A, which the ECO's setup repair of its own cells improved; hold +11.6 ps at FF; clock
+slew at most 42.2 ps at TT; block power 25.56 mW; static IR drop 0.96% on VDD and 0.95% on VSS, so what is left
+for the chip is revision A's. With the board's BUFx4 on the clock port, ``make tree-report`` in sign-off 8 gave a
+register mean of 216.0 ps, a latest register of 240.6 ps (limit 350) and a register skew of 48.7 ps at SS. The
+hand-off netlist read with its SPEF gave setup +66.3 ps and hold +35.0 ps at SS in functional mode.
+``make handoff`` builds revision B's views into ``build/handoff/eco`` from the ECO's final database, which took
+6 min 6 s on 4 threads for ECO 5. ``make idle-power`` in sign-off 8 gave revision B 0.411 mW in idle against
+3.977 mW on the workload (10.34%).
 
 Open items
 ----------
 
-Both revisions are signed off. ``signoff run --release`` gave ``SIGNOFF PASS`` on revision A (route 5's database)
-and on revision B (ECO 4's database) in sign-off 7 (``runs/signoff_7.rst``), and every one of the project's own
-checks passed on each (revision A's in sign-off 5 on the same database content, revision B's in sign-off 7).
+Both revisions are signed off. ``signoff run --record`` and then ``signoff run --release`` gave ``SIGNOFF PASS``
+on revision A (route 6's database) and on revision B (ECO 5's database) in sign-off 8 (``runs/signoff_8.rst``), run
+in the working checkout at commit 49e6c6e. The project's own checks passed on each there: the tree report,
+four-state simulation, scan shift simulation, SLVT share, idle power and clock gate check (on the bench runs and on
+the final netlist, with all 95 gate cells watched), and on revision A the floorplan check, whose floorplan revision
+B keeps.
 
 .. list-table::
    :header-rows: 1
@@ -428,13 +465,26 @@ checks passed on each (revision A's in sign-off 5 on the same database content, 
      - Figure (run)
      - Effect on integration
    * - Hold margin
-     - +12.2 ps at FF inside the block in revision A, +12.1 ps in revision B (sign-off 7).
+     - +11.1 ps at FF inside the block in revision A, +11.6 ps in revision B (sign-off 8).
      - Flat timing at the top can read hold inside a block a few ps worse than the block alone, so the chip's flat
        analysis must cover the block's hold paths.
+   * - Signal slew, revision B
+     - 319.0 ps at FF against Liberty's 320 ps on the scan enable pin of ``u_fifo.flag_q[47][1]``, a margin of
+       1 ps (sign-off 8). The pin's net and loads are those of revision A, whose worst at FF is 295.8 ps. The
+       cause of the rise was not traced.
+     - The net is a buffered branch of ``scan_en`` inside the block (81 loads on a BUFx24). A flat slew check at
+       the top must cover it, because 1 ps is left.
    * - SRAM layout
      - The GDS holds empty ``fakeregfile_128x64`` cells.
      - The memory's layout must be merged at the top before DRC and LVS there.
+   * - Release 1.1
+     - Commit 49e6c6e, signed off in sign-off 8 on the working checkout's databases. ``make signoff`` from a clean
+       checkout of it, which rebuilds both revisions from the RTL, has not been run yet.
+     - The views above are built by ``make handoff`` from route 6's and ECO 5's final databases. That release
+       1.1 rebuilds and signs off from its own checkout is not yet shown.
    * - Release 1.0
      - Commit eeaf5f3: ``make signoff`` from its clean checkout rebuilt and signed off both revisions, every own
-       check passing (sign-off 7).
-     - The views of each revision are built by ``make handoff`` from its signed-off final database.
+       check passing (sign-off 7). It stays buildable at that commit, and on main with ``SMC_TREE=first``, where
+       the limits now hold a power goal that its tree misses (2.976 mW against 2.68 mW, clock power 1).
+     - Its views are built by ``make handoff`` at that commit, or with ``SMC_TREE=first`` into
+       ``build/handoff-first``.

@@ -221,8 +221,10 @@ stands at the centre. Each buffer of the tree is sized by its estimated load (BU
 BUFx8 up to 26 fF, BUFx12f up to 45 fF, else BUFx16f, all SLVT), and gate cells alike (ICGx3, ICGx5, ICGx8DC). No
 dummy loads are used. Regions are then balanced to the latest region by latency buffers between the region gate and
 the region driver, a branch more than 24 ps early takes one below its gate, and each leaf is sized a step towards
-the latest leaves. The trunk, from the pins through the region gates to the region drivers' nets, takes a
-double-width, double-spacing rule, and the tree is routed on M4 to M7.
+the latest leaves. The tree is routed on M4 to M7 with the router's default rule for clock nets. A double-width,
+double-spacing rule on the trunk, from the pins through the region gates to the region drivers' nets, left 38
+markers on trunk nets in detailed routing (runs/clock_power_3.rst), so it is off (``CLOCK_TRUNK_NDR``) and the
+trunk's delay is held by its short wires and strong cells instead.
 
 The region gates cost insertion delay and skew that the merge loop and the ports need. The table compares the
 latest register's clock path of each tree at the clock tree stage, at SS with placement wires (runs/clock_power_2.rst),
