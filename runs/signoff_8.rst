@@ -109,6 +109,14 @@ Revision B's tree report reads 1.9 ps less insertion than revision A's on the sa
 differs from revision A's where the edit stage rerouted 1,379 signal nets; the cause of the difference was not
 traced further.
 
+Fresh clone
+-----------
+
+``.ci/run`` with an empty ``HOME`` in a fresh clone of commit 442de8a, its build folder a link to an empty folder,
+passed: cases, model test, design, bench, coverage and mutants, the flow through placement with its checks, and
+the early sign-off run. The lock check had nothing to compare there. The clone's placed database (``3_place.odb``)
+has the same SHA-1 as route 6's, so the default build reproduces route 6's placement from committed files.
+
 Not run
 -------
 
