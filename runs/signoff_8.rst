@@ -117,6 +117,12 @@ passed: cases, model test, design, bench, coverage and mutants, the flow through
 the early sign-off run. The lock check had nothing to compare there. The clone's placed database (``3_place.odb``)
 has the same SHA-1 as route 6's, so the default build reproduces route 6's placement from committed files.
 
+``make backend`` then ran on in that clone (8 threads, about 75 minutes from the placed database). Its clock tree,
+global route, detailed route, repaired and final databases and its DEF have the same SHA-1 as route 6's; its SPEF
+differs only in the ``*DATE`` line, and its GDS, read record by record, only in the dates of the library and
+structure headers. Revision A of release 1.1 is therefore rebuilt exactly from committed files. Revision B and the
+sign-off runs were not run in the clone.
+
 Not run
 -------
 
