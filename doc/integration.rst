@@ -21,6 +21,9 @@ OpenROAD session of its own, from the functional constraints without the board's
 ``write_timing_model`` would otherwise count that cell into every arc. The target then reads every view back: the
 abstract and the three models against the database's ports, the GDS against the abstract's outline, the netlist
 with the SPEF under the constraints of each mode, and the netlist with supplies for a connection of every cell.
+The netlist read-back fails unless a clock reaches every register clock pin, and it reads the kit's slow
+sequential Liberty with one arc condition of the clock gate cells dropped, for the reason given under `Timing the
+netlist in shift mode`_ (hand-off read-back 1, ``runs/handoff_1.rst``).
 
 .. list-table:: Hand-off views of revision A (route 6, 5 min 32 s on 4 threads)
    :header-rows: 1
@@ -63,7 +66,9 @@ with the SPEF under the constraints of each mode, and the netlist with supplies 
 
 Read together at SS, the netlist, the SPEF and the functional constraints give a worst setup slack of +52.6 ps
 (route 6's views), which equals sign-off 8's worst over modes and corners, on the expander's path from
-``u_expand.decode_end_q[0][41]`` to ``u_expand.row_bits_q[259]``.
+``u_expand.decode_end_q[0][41]`` to ``u_expand.row_bits_q[259]``. Under the shift constraints they give
++412.1 ps on the FIFO's end-of-message flag crossing, and hold +36.6 ps in both modes, as sign-off 8 does at SS;
+revision B's views give +66.3 ps, +411.2 ps and +35.0 ps, also sign-off 8's (hand-off read-back 1).
 
 The models hold nominal delays, because ``write_timing_model`` sets the constraints' derates aside. The top applies
 its own on-chip variation to them. The 10% derate that the block puts on the SRAM is not in the models. Each output
@@ -72,6 +77,18 @@ be judged with the netlist and the SPEF.
 
 The constraints take their port budgets from the block's mean register clock arrival through ``at_mean_arrival``,
 which they source from the sign-off command's SDC helper. A tool that reads them needs that helper installed.
+
+Timing the netlist in shift mode
+--------------------------------
+
+In the kit's Liberty the clock gate cells' CLK to GCLK falling arc has the condition ``(ENA) + (!ENA * SE)``.
+The shift constraints hold ``scan_en``, the test enable of every gate, at 1, and OpenSTA then passes no clock
+edge through the gates: on route 6's views 5,536 of the 5,634 register clock pins had no clock arrival, and the
+worst shift setup read +849.0 ps over the 98 that were timed, with sign-off's worst path left out (hand-off
+read-back 1). A chip that times the block's netlist in shift mode with the kit's Liberty must drop that condition
+from the GCLK timing arcs of the ``ICG*`` cells, as ``flow/icg_clock_arc.awk`` does for the read-back, or check that
+a clock reaches every register. The functional mode is not affected, and neither are the timing models, which are
+written in it.
 
 Four instances per chip
 -----------------------

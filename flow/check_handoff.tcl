@@ -133,10 +133,23 @@ if {$step eq "views"} {
   set ::clock_tree_built 1
   set mode $::env(SMC_MODE)
   read_sdc $output/smc_$mode.sdc
+  # a slack covers only the registers that a clock edge reaches: every register's clock pin must have an arrival
+  set clock_pins [all_registers -clock_pins]
+  set unclocked {}
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $clock_pins] == 0 || [llength $unclocked] > 0} {
+    fail "$mode mode: [llength $unclocked] of [llength $clock_pins] register clock pins have no clock arrival,\
+      such as [lrange $unclocked 0 2]"
+  }
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  puts [format "handoff: %s mode on smc.v and smc.spef, %s, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $mode $::env(SMC_CORNER) $setup $hold]
+  puts [format "handoff: %s mode on smc.v and smc.spef, %s, setup WNS %.1f ps, hold WNS %.1f ps,\
+    a clock at all %d register clock pins" $mode $::env(SMC_CORNER) $setup $hold [llength $clock_pins]]
 
 } elseif {$step eq "power"} {
   # the netlist with supplies: every cell on VDD and VSS

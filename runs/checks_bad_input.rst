@@ -220,3 +220,11 @@ With a copy of the rules that lacks the ``ICGx5_ASAP7_75t_R`` bind, the run and 
    * - Mixed-master netlist, no ``ICGx5_ASAP7_75t_R`` bind
      - gate cell count, unit gate lookup
      - idle fails, 92 of 95 watched
+
+Hand-off netlist read-back
+--------------------------
+
+The read-back's count of register clock pins without a clock arrival, and its Liberty step, failed on the bad
+inputs listed in hand-off read-back 1 (``runs/handoff_1.rst``, Checks on bad inputs): the kit's unchanged slow
+Liberty in shift mode (5,536 of 5,634 clock pins without a clock, exit status 1), a sequential file whose gate
+condition is written another way (0 arcs changed for 10 gate cells), and a library list without a sequential file.

@@ -324,3 +324,12 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - as route 6 / ECO 5
      - signoff_8
+   * - Hand-off read-back 1: both revisions' netlists with the clock gates timed in shift mode
+     - ``make handoff``; every register clock pin reached in both modes
+     - func +52.6 / +66.3, shift +412.1 / +411.2 (A / B, read-back at SS)
+     - 0
+     - +36.6 / +35.0 at SS (A / B, read-back)
+     - none
+     - not run
+     - as route 6 / ECO 5
+     - handoff_1

@@ -44,7 +44,7 @@ with the same figures. Among the checks:
    * - slack
      - setup +52.6 ps at SS, on ``u_expand.decode_end_q[0][41]`` to ``u_expand.row_bits_q[259]``; hold +36.6,
        +22.9 and +11.1 ps at SS, TT and FF; shift setup +412.1 ps at SS
-     - setup +66.3 ps at SS on the same path; hold +35.0, +22.6 and +11.6 ps; shift setup +411.3 ps
+     - setup +66.3 ps at SS on the same path; hold +35.0, +22.6 and +11.6 ps; shift setup +411.2 ps
    * - clocks
      - clock slew at most 41.5 ps at TT; port skew 21.1 ps (``core_clk``) and 12.3 ps (``mac_clk``) at SS
      - 42.2 ps (an added drop counter flop); 21.5 and 12.6 ps

@@ -31,7 +31,7 @@ that rest on it are estimates. Release 1.0's figures (route 5, ECO 4, sign-off 7
 |---|---|---|---|---|---|
 | Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +52.6 ps worst over modes and corners, at SS in the expander's row path | +66.3 ps, on the same path | sign-off 8 (slack) | +8.3 / +8.3 ps |
 | Hold | 10 ps uncertainty, 6 ps margin at FF by the plan | +11.1 ps worst, at FF | +11.6 ps worst, at FF | sign-off 8 (slack) | +12.2 / +12.1 ps |
-| Shift mode | 100 MHz | met (setup +412.1 ps at SS) | met (setup +411.3 ps at SS) | sign-off 8 (slack) | met |
+| Shift mode | 100 MHz | met (setup +412.1 ps at SS) | met (setup +411.2 ps at SS) | sign-off 8 (slack) | met |
 | Cells | about 48,000 (limit 96,000) | 40,570 synthesized at LANES = 5; 43,695 standard cells routed | 40,652 synthesized; 43,955 routed | sign-off 8 (size), `make slvt-check` | 40,570 / 40,652 synthesized |
 | SRAMs | eleven 128x64 two-port | 11 | 11 | sign-off 8 (macros) | 11 |
 | Starting utilization | 54% | 54.00% (core 153.198 x 95.850 um) | the base's floorplan | `make floorplan-check` in sign-off 8 | 54.00% |
@@ -84,7 +84,12 @@ and 25 on release 1.0's tree), a clean route, and 297 cells added against the bo
 report, four-state simulation, scan shift, SLVT share, idle power, clock gate check) all passed.
 
 `make handoff` builds the views of both revisions (`doc/integration.rst`, which gives the insertion delays, the
-clock gating, the power figures and revision B's changes).
+clock gating, the power figures and revision B's changes). Its netlist read-back in shift mode timed only 98 of
+the 5,634 registers up to release 1.1's commit, because the kit's clock gate cells carry an arc condition that
+stops the clock under the shift mode's case analysis, and it read +849.0 ps where sign-off reads +412.1 ps. The
+read-back now drops that condition in its own copy of the slow Liberty and fails unless a clock reaches every
+register; on both revisions it then equals sign-off 8 in both modes (hand-off read-back 1, `runs/handoff_1.rst`).
+The views are unchanged by it.
 
 Weaknesses, listed and left as they are: revision B's count of 297 leaves 3 cells of room below the bound of
 300 (33 on release 1.0's tree). Revision B's worst signal slew is 319.0 ps at FF against Liberty's 320 ps, on a
