@@ -237,8 +237,10 @@ column says so and the test column names the run that shows it.
      - As C10 for the leaves. Patched enable cones are placed by the ECO's legalization with a free site at each
        side, and the gating checks at the region gates are timed in revision B's sign-off.
      - ECO 5 and sign-off 8: the cone step's cells legalized with every base cell held and routed with 0
-       markers; revision B's sign-off slack (setup +66.3 ps at SS, hold +11.6 ps at FF). Whether sign-off's slack
-       includes the clock gating checks of the region gates was not read out
+       markers; revision B's sign-off slack (setup +66.3 ps at SS, hold +11.6 ps at FF). Sign-off 8's functional
+       timing holds a setup and a hold check at the enable pin of each of the 95 gate cells at every corner, in
+       both revisions; the worst are +180.3 / +181.7 ps setup at SS at the builder's region gate and +71.6 /
+       +86.5 ps hold at FF at a register counter gate (A / B, sign-off 8, Gate enable checks)
    * - C12
      - Chains stitched by location cross regions and the ungated registers, so shift hold could fail at FF, and
        revision B's new chain links have no hold check.

@@ -109,6 +109,27 @@ Revision B's tree report reads 1.9 ps less insertion than revision A's on the sa
 differs from revision A's where the edit stage rerouted 1,379 signal nets; the cause of the difference was not
 traced further.
 
+Gate enable checks
+------------------
+
+Read from the timing facts that sign-off 8 wrote for the functional mode at each corner (``sta.tsv`` in each
+corner's timing folder of the ``--release`` runs): every one of the 95 gate cells has a setup and a hold check at
+its enable pin (``ENA``), at SS, TT and FF, in both revisions, so sign-off's slack includes the gating checks of
+the region gates and of every finer gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst enable check
+     - Revision A
+     - Revision B
+   * - Setup at SS
+     - +180.3 ps, ``u_build.u_unit_gate`` (region gate) from ``tim_strobe``
+     - +181.7 ps, the same gate
+   * - Hold at FF
+     - +71.6 ps, ``u_regs.g_counter[3].u_gate``
+     - +86.5 ps, ``u_regs.g_counter[3].u_gate``
+
 Fresh clone
 -----------
 
