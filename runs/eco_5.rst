@@ -73,6 +73,44 @@ Sign-off
 changes outside the except list and no entry of it unused. The worst signal slew is 319.0 ps at FF on
 ``u_fifo.flag_q[47][1]``'s scan enable pin, against Liberty's 320 ps: a pass by 1 ps. That pin's net
 (``net4843``, 81 loads on a BUFx24) is the same in both revisions with the same loads; revision A's worst slew at
-FF is 295.8 ps on another pin. Where the difference comes from was not traced (the edit stage rerouted 1,379
-nets); it is listed among the weaknesses in the README. The release run and the
-own checks are in ``runs/signoff_8.rst``.
+FF is 295.8 ps on another pin. It is listed among the weaknesses in the README, with its cause below. The release
+run and the own checks are in ``runs/signoff_8.rst``.
+
+Slew on the FIFO's scan enable branch
+-------------------------------------
+
+``python3 flow/net_rc.py --pin 'u_fifo.flag_q[47][1]$_SDFFCE_PN0P_:SE' net4843 0.00115 build/backend build/eco``
+read both final layouts (DEF for the routed length by layer, SPEF for the tree from the driver), with 1.15 fF for
+each scan enable pin, SDFHx1's SE capacitance in the FF Liberty. The net's driver and its 81 loads are the same in
+both, but the edit stage's router rerouted it although none of its pins changed (its SPEF after the edit stage
+already gives revision B's figures), and its wiring moved from M3 to M2, which has 27% more resistance per um in
+the platform's layer table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``net4843``
+     - Revision A (route 6)
+     - Revision B (ECO 5)
+   * - Routed length M2 / M3 / M4
+     - 305.4 / 2,349.6 / 511.7 um
+     - 924.4 / 1,302.3 / 405.6 um
+   * - Wire capacitance
+     - 13.37 fF
+     - 12.86 fF
+   * - Resistance, driver to ``u_fifo.flag_q[47][1]``'s SE
+     - 2,237.7 ohm
+     - 2,450.3 ohm
+   * - Elmore delay to that pin
+     - 116.3 ps
+     - 128.6 ps (the net's largest)
+   * - Slew at that pin, FF (OpenSTA on the final database and SPEF)
+     - 290.4 ps
+     - 319.0 ps
+
+The pin's slew rose by 9.8% with its Elmore delay (10.6%). The net feeding the BUFx24 ``wire4845``, ``net9492``
+(55 loads), was rerouted too and lost most of its M4 (128.1 to 20.1 um); the buffer's input slew rose from 134.9
+to 144.6 ps, which changes its output slew little (22.6 and 20.7 ps). The margin is small in both revisions because
+one BUFx24 drives 81 scan enable pins over 3.2 mm of wire; the flow's slew repair leaves such a net once it is under
+the limit, and the ECO's router may reroute it. Not changed here: splitting the branch would be one more cell in
+revision B (297 of 300) and a new sign-off.
