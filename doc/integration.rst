@@ -264,8 +264,9 @@ registers that exchange data with the block to it.
 The port capacitance is mostly the port net's wire. ``mac_clk``'s fell from 8.5 fF at SS in release 1.0 to 3.2 fF,
 since its port net now runs 95 um to the root buffer beside the port, against 281 um over M2 to M6 in release
 1.0's tree (route 5 and route 6, final DEF). Revision B's views give ``core_clk`` 8.5 fF at SS against revision
-A's 8.9 fF: the port net is routed the same in both, and its extracted capacitance is 6.15 fF against 6.52 fF,
-because ECO 5 rerouted and refilled around it (ECO 5's and route 6's final SPEF).
+A's 8.9 fF: the port net is routed the same in both, and its extracted capacitance is 6.15 fF against 6.52 fF
+(ECO 5's and route 6's final SPEF). The wires and fill beside it are ECO 5's; which of them changes its
+extraction was not traced.
 
 The top's own driver adds its delay to these figures. With the board's BUFx4 on the port, as the block's
 constraints have it, ``make tree-report`` in sign-off 8 gave for route 6 a register mean of 215.5 ps and a latest
