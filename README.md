@@ -24,7 +24,9 @@ Revision A's figures come from route 6's final database (`runs/clock_power_3.rst
 the region tree, then chosen by `SMC_TREE=region`), and revision B's from ECO 5's (`runs/eco_5.rst`, `make eco`
 on route 6's database at commit 84bbf5c), both judged by `signoff run --record` and `--release` in sign-off 8 at
 commit 49e6c6e, with the own checks run there, unless a row names another run. Commits after 49e6c6e change
-only records, documents and the layout picture. The SRAM has a typical-only Liberty, so figures
+records, documents and the layout picture, the hand-off's netlist read-back (`flow/handoff.mk`,
+`flow/check_handoff.tcl`, `flow/icg_clock_arc.awk`, commit 214cdd2) and add an analysis script (`flow/net_rc.py`);
+none changes the RTL, the constraints, the flow to GDS, the ECO, sign-off's inputs or the hand-off views. The SRAM has a typical-only Liberty, so figures
 that rest on it are estimates. Release 1.0's figures (route 5, ECO 4, sign-off 7) are in the last column.
 
 | Target | Specification | Revision A | Revision B | Run | Release 1.0 (A / B) |
