@@ -504,9 +504,10 @@ B keeps.
      - The memory's layout must be merged at the top before DRC and LVS there.
    * - Release 1.1
      - Commit 49e6c6e, signed off in sign-off 8 on the working checkout's databases. ``make signoff`` from a clean
-       checkout of it, which rebuilds both revisions from the RTL, has not been run yet.
-     - The views above are built by ``make handoff`` from route 6's and ECO 5's final databases. That release
-       1.1 rebuilds and signs off from its own checkout is not yet shown.
+       checkout of it rebuilt both revisions to the same databases (SHA-1) and signed both off, every own check
+       passing (sign-off 9).
+     - The views above are built by ``make handoff`` from route 6's and ECO 5's final databases, which the
+       release's own checkout rebuilds exactly.
    * - Release 1.0
      - Commit eeaf5f3: ``make signoff`` from its clean checkout rebuilt and signed off both revisions, every own
        check passing (sign-off 7). It stays buildable at that commit, and on main with ``SMC_TREE=first``, where

@@ -333,3 +333,12 @@ and SRAMs by their LEF sizes.
      - not run
      - as route 6 / ECO 5
      - handoff_1
+   * - Sign-off 9: release run, ``make signoff`` from a clean checkout of 49e6c6e
+     - both revisions rebuilt to the same databases (SHA-1); SIGNOFF PASS smc-base and smc-eco; every own check passes
+     - +52.6 / +66.3 (A / B, sign-off)
+     - 0
+     - +11.1 / +11.6 at FF (A / B, sign-off)
+     - none
+     - 0 markers
+     - as route 6 / ECO 5
+     - signoff_9

@@ -15,8 +15,9 @@ Revision A, the base, and revision B, the late change built by ECO on revision A
 gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` at commit 49e6c6e (sign-off 8, `runs/signoff_8.rst`),
 and every one of the project's own checks passed on each. The region tree cut the standard cells' power on the
 workload from 2.976 to 2.362 mW by sign-off, within the specification's goal of 2.68 mW. **Release 1.1 is
-commit 49e6c6e**, signed off in the working checkout; `make signoff` from a clean checkout of it has not been
-run yet. Release 1.0 is commit eeaf5f3. See [Status](#status).
+commit 49e6c6e**: `make signoff` from a clean checkout of it rebuilt both revisions exactly (same databases as
+route 6 and ECO 5 by SHA-1) and gave `SIGNOFF PASS` on both, every own check passing (sign-off 9,
+`runs/signoff_9.rst`). Release 1.0 is commit eeaf5f3. See [Status](#status).
 
 ## Targets and results
 
@@ -101,7 +102,9 @@ M2, and the resistance to that pin rose from 2,238 to 2,450 ohm (`runs/eco_5.rst
 enable branch).
 
 Release 1.1 is commit 49e6c6e, signed off in the working checkout in sign-off 8. `make signoff` from a clean
-checkout of it, which rebuilds both revisions from the RTL, has not been run yet. Release 1.0 is commit eeaf5f3:
+checkout of it rebuilt both revisions from the RTL to the same databases, signed both off (`SIGNOFF PASS smc-base`
+and `smc-eco`, 28 passed each, lock not applicable in a clone without a lock to compare) with the same figures
+and `runs/signoff.csv`, 297 cells changed, and every own check of both passed (sign-off 9, `runs/signoff_9.rst`). Release 1.0 is commit eeaf5f3:
 `make signoff` from a clean checkout of it rebuilt both revisions and signed both off (sign-off 7,
 `runs/signoff_7.rst`), against the limits of that commit, which held no power goal; on main, release 1.0's tree
 is still built by `SMC_TREE=first` (`rtl/first/`, `flow/clock_first.tcl`), and it misses the power goal that
