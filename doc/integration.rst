@@ -495,8 +495,8 @@ B keeps.
    * - Signal slew, revision B
      - 319.0 ps at FF against Liberty's 320 ps on the scan enable pin of ``u_fifo.flag_q[47][1]``, a margin of
        1 ps (sign-off 8). The pin's net and loads are those of revision A, whose worst at FF is 295.8 ps. ECO 5's
-       router rerouted the net with more of it on M2, and the resistance to the pin rose from 2,238 to
-       2,450 ohm (ECO 5, Slew on the FIFO's scan enable branch).
+       router rerouted the net with less of it on M4 and more on M2 and M3, and the resistance to the pin rose
+       from 2,238 to 2,450 ohm (ECO 5, Slew on the FIFO's scan enable branch).
      - The net is a buffered branch of ``scan_en`` inside the block (81 loads on a BUFx24). A flat slew check at
        the top must cover it, because 1 ps is left.
    * - SRAM layout

@@ -44,7 +44,9 @@ def def_layers(path, net):
     if not lines:
         fail(f"{path}: no net {net}")
     length = collections.Counter()
-    for segment in re.split(r"(?:ROUTED|NEW)\s+", " ".join(lines))[1:]:
+    # a patch (RECT, offsets from the point before it) and a virtual point add no wire of their own
+    text = re.sub(r"\b(?:RECT|VIRTUAL)\s*\([^)]*\)", " ", " ".join(lines))
+    for segment in re.split(r"(?:ROUTED|NEW)\s+", text)[1:]:
         layer = segment.split()[0]
         last = None
         for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", segment):

@@ -83,8 +83,8 @@ Slew on the FIFO's scan enable branch
 read both final layouts (DEF for the routed length by layer, SPEF for the tree from the driver), with 1.15 fF for
 each scan enable pin, SDFHx1's SE capacitance in the FF Liberty. The net's driver and its 81 loads are the same in
 both, but the edit stage's router rerouted it although none of its pins changed (its SPEF after the edit stage
-already gives revision B's figures), and its wiring moved from M3 to M2, which has 27% more resistance per um in
-the platform's layer table:
+already gives revision B's figures), and about 9 um of its M4 went to M2 and M3, which have more resistance per um
+in the platform's layer table. The lengths below are from the corrected script (see the correction below):
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +93,8 @@ the platform's layer table:
      - Revision A (route 6)
      - Revision B (ECO 5)
    * - Routed length M2 / M3 / M4
-     - 305.4 / 2,349.6 / 511.7 um
-     - 924.4 / 1,302.3 / 405.6 um
+     - 16.0 / 39.9 / 30.7 um
+     - 20.9 / 42.9 / 21.4 um
    * - Wire capacitance
      - 13.37 fF
      - 12.86 fF
@@ -109,8 +109,18 @@ the platform's layer table:
      - 319.0 ps
 
 The pin's slew rose by 9.8% with its Elmore delay (10.6%). The net feeding the BUFx24 ``wire4845``, ``net9492``
-(55 loads), was rerouted too and lost most of its M4 (128.1 to 20.1 um); the buffer's input slew rose from 134.9
-to 144.6 ps, which changes its output slew little (22.6 and 20.7 ps). The margin is small in both revisions because
-one BUFx24 drives 81 scan enable pins over 3.2 mm of wire; the flow's slew repair leaves such a net once it is under
-the limit, and the ECO's router may reroute it. Not changed here: splitting the branch would be one more cell in
+(55 loads), was rerouted too (M2 / M3 / M4 14.3 / 29.5 / 17.1 um in revision A, 12.1 / 28.7 / 20.1 um in B); the
+buffer's input slew rose from 134.9 to 144.6 ps, which changes its output slew little (22.6 and 20.7 ps). The
+margin is small in both revisions because one BUFx24 drives 81 scan enable pins, 85 fF of pin load, through about
+86 um of resistive wire; the flow's slew repair leaves such a net once it is under the limit, and the ECO's router
+may reroute it. Not changed here: splitting the branch would be one more cell in
 revision B (297 of 300) and a new sign-off.
+
+Correction to the lengths
+-------------------------
+
+The first version of this record gave ``net4843``'s routed length as 305.4 / 2,349.6 / 511.7 um (revision A) and
+924.4 / 1,302.3 / 405.6 um (B), about 3.2 mm, and said that the wiring moved from M3 to M2. ``flow/net_rc.py`` then
+read a patch (``RECT ( dx1 dy1 dx2 dy2 )``, offsets from the point before it) as a point of the wire, and added the
+jump to it and back. The script now drops patches and virtual points; the lengths above are from the corrected
+script on the same two layouts. Resistances, capacitances and Elmore delays come from the SPEF and did not change.

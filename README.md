@@ -97,9 +97,9 @@ The views are unchanged by it.
 Weaknesses, listed and left as they are: revision B's count of 297 leaves 3 cells of room below the bound of
 300 (33 on release 1.0's tree). Revision B's worst signal slew is 319.0 ps at FF against Liberty's 320 ps, on a
 scan enable pin in the FIFO (`u_fifo.flag_q[47][1]`). That pin's net has the same driver and loads in both
-revisions, and revision A's worst slew at FF is 295.8 ps; ECO 5's edit stage rerouted the net with more of it on
-M2, and the resistance to that pin rose from 2,238 to 2,450 ohm (`runs/eco_5.rst`, Slew on the FIFO's scan
-enable branch).
+revisions, and revision A's worst slew at FF is 295.8 ps; ECO 5's edit stage rerouted the net with less of it on
+M4 and more on M2 and M3, and the resistance to that pin rose from 2,238 to 2,450 ohm (`runs/eco_5.rst`, Slew on
+the FIFO's scan enable branch).
 
 Release 1.1 is commit 49e6c6e, signed off in the working checkout in sign-off 8. `make signoff` from a clean
 checkout of it rebuilt both revisions from the RTL to the same databases, signed both off (`SIGNOFF PASS smc-base`
