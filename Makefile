@@ -12,6 +12,7 @@ include tb/bench.mk
 include flow/flow.mk
 -include flow/backend.mk
 include flow/handoff.mk
+include flow/scan_hold.mk
 include flow/eco.mk
 include eco/eco.mk
 include tests/compare/compare.mk
@@ -51,12 +52,12 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
 # release 1.0's tree (SMC_TREE=first) is named to the sign-off command by its design files and folders
 SIGNOFF_BASE_VARS = $(if $(filter first,$(SMC_TREE)),-D design_file=design-first.json \
-  -D synth=build/flow/smc-first/synth/synth.v -D backend=build/backend-first)
+  -D synth=build/flow/smc-first/synth/synth.v -D backend=build/backend-first) \
+  $(if $(filter tree,$(SMC_SCAN)),-D backend=build/backend-scan)
 SIGNOFF_ECO_VARS = $(if $(filter first,$(SMC_TREE)),-D design_file=design-eco-first.json -D eco=build/eco-first \
   -D base=build/backend-first)
 
 # revision B's own checks take its database, extraction and patched RTL; the floorplan is the base's
-ECO_CONFIG := signoff/smc-eco.toml
 ECO_OWN_CHECKS := tree-report xcheck scan-sim slvt-check idle-power gate-check
 ECO_CHECK_ARGS = ODB=$(abspath $(ECO_WORK)/6_final.odb) TREE_ODB=$(ECO_WORK)/6_final.odb \
   TREE_SPEF=$(ECO_WORK)/6_final.spef TREE_REPORTS=$(ECO_REPORTS) TREE_LOGS=$(ECO_LOGS) CHECKS_DIR=build/checks-eco \

@@ -1,6 +1,12 @@
 # the region tree (plan, Clocks) by default, or release 1.0's tree (SMC_TREE=first), each in a folder of its own
 SMC_TREE ?= region
-BACKEND_DIR := $(CURDIR)/build/backend$(if $(filter first,$(SMC_TREE)),-first)
+# release 1.1's chains by location (location), or chains in the clock tree's order with a designed scan enable tree
+# (tree; plan, Scan), each in a folder of its own
+SMC_SCAN ?= location
+ifneq ($(filter-out location tree,$(SMC_SCAN)),)
+$(error SMC_SCAN is location or tree)
+endif
+BACKEND_DIR := $(CURDIR)/build/backend$(if $(filter first,$(SMC_TREE)),-first)$(if $(filter tree,$(SMC_SCAN)),-scan)
 BACKEND_LOGS := $(BACKEND_DIR)/logs
 BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_THREADS := 8
@@ -35,9 +41,22 @@ cts: $(BACKEND_DIR)/4_cts.odb
 CLOCK_LEAF_LOAD_FF ?= 24
 CLOCK_LEAF_REACH_UM ?= 20
 
-$(BACKEND_DIR)/4_cts.odb: $(PLACED_ODB) flow/clock.tcl flow/clock_first.tcl sdc/smc_func.sdc
+# SMC_SCAN=tree: the scan enable tree's load (fF) and reach (um) per level, leaves first, and the hold margin of
+# scan inputs (ps) at the clock tree and global route stages (plan, Scan)
+SCAN_ENABLE_LEVELS ?= {36 15} {40 40} {60 60} {80 90}
+# repeaters from the port to the tree's top buffer, one for each this many um
+SCAN_ENABLE_REPEAT_UM ?= 50
+SCAN_HOLD_MARGIN_PS ?= 10
+# a step between leaves whose capture clock is later than its launch by no more than this needs no hold cell
+SCAN_CROSSING_FREE_PS ?= 5
+SCAN_ENV = SMC_SCAN=$(SMC_SCAN) SMC_ENABLE_LEVELS="$(SCAN_ENABLE_LEVELS)" SMC_ENABLE_REPEAT_UM=$(SCAN_ENABLE_REPEAT_UM) SMC_SCAN_HOLD_MARGIN=$(SCAN_HOLD_MARGIN_PS) \
+  SMC_CROSSING_FREE_PS=$(SCAN_CROSSING_FREE_PS) \
+  SMC_SCAN_CHAINS=$(call backend_orfs_value,SMC_SCAN_CHAINS) SMC_CHAIN_LENGTH=$(call backend_orfs_value,SMC_CHAIN_LENGTH)
+
+$(BACKEND_DIR)/4_cts.odb: $(PLACED_ODB) flow/clock.tcl flow/clock_first.tcl sdc/smc_func.sdc \
+    $(if $(filter tree,$(SMC_SCAN)),flow/scan_enable.tcl flow/scan_restitch.tcl)
 	$(call backend_openroad,clock.tcl,4_cts,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_CLOCK_SINK_REACH_UM=60 \
-	  SMC_TREE=$(SMC_TREE) SMC_LEAF_LOAD_FF=$(CLOCK_LEAF_LOAD_FF) SMC_LEAF_REACH_UM=$(CLOCK_LEAF_REACH_UM))
+	  SMC_TREE=$(SMC_TREE) SMC_LEAF_LOAD_FF=$(CLOCK_LEAF_LOAD_FF) SMC_LEAF_REACH_UM=$(CLOCK_LEAF_REACH_UM) $(SCAN_ENV))
 
 global-route: $(BACKEND_DIR)/5_1_grt.odb
 
@@ -48,7 +67,7 @@ CLOCK_TRUNK_NDR ?= 0
 ROUTE_WNS_FLOOR_PS ?= -50
 
 $(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_DIR)/4_cts.odb flow/route.tcl
-	$(call backend_openroad,route.tcl,5_1_grt,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_ROUTE_STEP=global SMC_TREE=$(SMC_TREE) SMC_TRUNK_NDR=$(CLOCK_TRUNK_NDR) \
+	$(call backend_openroad,route.tcl,5_1_grt,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_ROUTE_STEP=global SMC_TREE=$(SMC_TREE) SMC_TRUNK_NDR=$(CLOCK_TRUNK_NDR) $(SCAN_ENV) \
 	  SMC_ROUTE_WNS_FLOOR_PS=$(ROUTE_WNS_FLOOR_PS) SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
 route: $(BACKEND_DIR)/5_route.odb
@@ -105,11 +124,13 @@ TREE_ODB ?= $(BACKEND_DIR)/6_final.odb
 TREE_SPEF ?= $(BACKEND_DIR)/6_final.spef
 TREE_REPORTS ?= $(BACKEND_REPORTS)
 TREE_LOGS ?= $(BACKEND_LOGS)
+# placement: a database without wires (TREE_SPEF empty) is judged by the placement estimate
+TREE_ESTIMATE ?=
 
 tree-report: $(BACKEND_DIR)/6_final.odb
 	for corner in slow fast; do \
 	  libs="$(BACKEND_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(BACKEND_FAST_LIBS)"; \
-	  env $(BACKEND_ENV) SMC_CORNER=$$corner SMC_LIBS="$$libs" SMC_ODB=$(TREE_ODB) SMC_SPEF=$(TREE_SPEF) \
+	  env $(BACKEND_ENV) SMC_CORNER=$$corner SMC_LIBS="$$libs" SMC_ODB=$(TREE_ODB) SMC_SPEF=$(TREE_SPEF) SMC_ESTIMATE=$(TREE_ESTIMATE) SMC_SCAN_ORDER=$(SMC_SCAN) \
 	    SMC_SKEW_LIMIT_PS=$(TREE_SKEW_LIMIT_PS) SMC_INSERTION_LIMIT_PS=$(TREE_INSERTION_LIMIT_PS) \
 	    SMC_REPORT=$(TREE_REPORTS)/tree_$$corner.txt \
 	    openroad -threads $(BACKEND_THREADS) -no_init -exit $(CURDIR)/flow/tree_report.tcl \

@@ -51,15 +51,28 @@ utl::info FLW 940 [format "band %.2f to %.2f um, clock root at %.2f %.2f um" \
   [expr {double($band_bottom) / $dbu}] [expr {double($band_top) / $dbu}] \
   [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-# the scan enable is held constant in this mode, so port buffering and repair leave it as one net of
-# 5,700 loads; it is buffered here with the case analysis lifted, which the shift mode needs anyway
-set scan_root [insert_buffer -net scan_en -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name scan_en_root \
-  -net_name scan_en_tree]
-[$block findInst [get_full_name $scan_root]] rename scan_en_root
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-set_case_analysis 0 [get_ports scan_en]
+# Scan: release 1.1's chains by location and a scan enable that repair buffers (SMC_SCAN=location), or chains in
+# the tree's order and a designed scan enable tree (SMC_SCAN=tree; plan, Scan)
+set scan $::env(SMC_SCAN)
+if {$scan ni {location tree}} {
+  utl::error FLW 958 "unknown scan order $scan"
+}
+if {$scan eq "tree"} {
+  if {$::env(SMC_TREE) ne "region"} {
+    utl::error FLW 957 "chains in the tree's order need the region tree"
+  }
+  source $::env(SMC_ROOT)/flow/scan_enable.tcl
+} else {
+  # the scan enable is held constant in this mode, so port buffering and repair leave it as one net of
+  # 5,700 loads; it is buffered here with the case analysis lifted, which the shift mode needs anyway
+  set scan_root [insert_buffer -net scan_en -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name scan_en_root \
+    -net_name scan_en_tree]
+  [$block findInst [get_full_name $scan_root]] rename scan_en_root
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # the first release's tree, built by the tree builder, or the region tree
 set tree $::env(SMC_TREE)
@@ -551,6 +564,10 @@ if {$tree eq "region"} {
   balance_regions $mac_regions 10 22
   balance_leaves $core_regions 8
   balance_leaves $mac_regions 8
+  if {$scan eq "tree"} {
+    enable_hang_gates
+    source $::env(SMC_ROOT)/flow/scan_restitch.tcl
+  }
 }
 
 set_placement_padding -global -left 0 -right 0
@@ -564,7 +581,18 @@ estimate_parasitics -placement
 report_stage "clock tree before repair"
 
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+if {$scan eq "tree"} {
+  # Hold margins by path (plan, Scan): functional paths keep 15 ps for the estimate's error; a scan input
+  # between flops of one leaf shares its clock path up to that leaf, and is repaired to its own margin after
+  # the functional paths, with the scan inputs' checks set aside until then.
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+  repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+  unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+  report_stage "clock tree, functional paths repaired"
+  repair_timing -hold -hold_margin $::env(SMC_SCAN_HOLD_MARGIN) -verbose
+} else {
+  repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+}
 detailed_placement
 check_placement -verbose
 

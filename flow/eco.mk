@@ -1,5 +1,6 @@
-# revision B of each tree's base in a folder of its own
-ECO_DIR ?= build/eco$(if $(filter first,$(SMC_TREE)),-first)
+# revision B of each tree's and each scan order's base in a folder of its own, with its own sign-off configuration
+ECO_DIR ?= build/eco$(if $(filter first,$(SMC_TREE)),-first)$(if $(filter tree,$(SMC_SCAN)),-scan)
+ECO_CONFIG ?= signoff/smc-eco$(if $(filter tree,$(SMC_SCAN)),-scan).toml
 ECO_SRC ?= $(ECO_DIR)/src
 ECO_BASE_DIR ?= $(BACKEND_DIR)
 ECO_BASE_NETLIST ?= $(FLOW_NETLIST)
@@ -136,7 +137,7 @@ eco-count: $(ECO_WORK)/6_final.odb
 
 # revision B's [frozen] except list names the base cells that the ECO removed, as the cell count lists them
 eco-frozen: eco-count
-	$(PYTHON) flow/eco_frozen.py $(ECO_REPORTS)/eco_count.txt signoff/smc-eco.toml
+	$(PYTHON) flow/eco_frozen.py $(ECO_REPORTS)/eco_count.txt $(ECO_CONFIG)
 
 eco-frozen-update: eco-count
-	$(PYTHON) flow/eco_frozen.py $(ECO_REPORTS)/eco_count.txt signoff/smc-eco.toml --write
+	$(PYTHON) flow/eco_frozen.py $(ECO_REPORTS)/eco_count.txt $(ECO_CONFIG) --write

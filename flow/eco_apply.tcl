@@ -652,7 +652,12 @@ foreach entry $new_flops {
   }
   lassign $best net neighbour
   [$inst findITerm CLK] connect $net
-  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  # the scan enable tree's leaf nets are dont_touch (flow/scan_enable.tcl) and take the added flop all the same
+  set enable_net [[$neighbour findITerm SE] getNet]
+  set held [$enable_net isDoNotTouch]
+  $enable_net setDoNotTouch 0
+  [$inst findITerm SE] connect $enable_net
+  $enable_net setDoNotTouch $held
   set scan_input [$neighbour findITerm SI]
   [$inst findITerm SI] connect [$scan_input getNet]
   $scan_input disconnect

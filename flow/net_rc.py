@@ -19,11 +19,20 @@ def fail(message):
     sys.exit(1)
 
 
-def def_layers(path, net):
+def def_nets_layers(path, nets):
+    """Routed length by layer, in um, of each net named in nets, in one pass over the DEF."""
+    wanted = set(nets)
+    found = {}
+    units = None
     lines = []
+    current = None
     inside = False
     with open(path) as handle:
         for line in handle:
+            if units is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
             if line.startswith("NETS "):
                 inside = True
                 continue
@@ -32,30 +41,40 @@ def def_layers(path, net):
             if not inside:
                 continue
             name = re.match(r"\s*- (\S+)", line)
-            if name:
-                if lines:
-                    break
-                if name.group(1) != net:
-                    continue
-            if name or lines:
+            if name and current is None:
+                current = name.group(1) if name.group(1) in wanted else ""
+                lines = []
+            if current:
                 lines.append(line)
-                if line.rstrip().endswith(";"):
-                    break
-    if not lines:
-        fail(f"{path}: no net {net}")
-    length = collections.Counter()
-    # a patch (RECT, offsets from the point before it) and a virtual point add no wire of their own
-    text = re.sub(r"\b(?:RECT|VIRTUAL)\s*\([^)]*\)", " ", " ".join(lines))
-    for segment in re.split(r"(?:ROUTED|NEW)\s+", text)[1:]:
-        layer = segment.split()[0]
-        last = None
-        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", segment):
-            x = last[0] if x == "*" else int(x)
-            y = last[1] if y == "*" else int(y)
-            if last is not None:
-                length[layer] += abs(x - last[0]) + abs(y - last[1])
-            last = (x, y)
-    return {layer: length[layer] / 1000.0 for layer in sorted(length)}
+            if current is not None and line.rstrip().endswith(";"):
+                if current:
+                    found[current] = lines
+                current = None
+    if units is None:
+        fail(f"{path}: no UNITS DISTANCE MICRONS")
+    missing = wanted - set(found)
+    if missing:
+        fail(f"{path}: no net {sorted(missing)[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
+    result = {}
+    for net, net_lines in found.items():
+        length = collections.Counter()
+        # a patch (RECT, offsets from the point before it) and a virtual point add no wire of their own
+        text = re.sub(r"\b(?:RECT|VIRTUAL)\s*\([^)]*\)", " ", " ".join(net_lines))
+        for segment in re.split(r"(?:ROUTED|NEW)\s+", text)[1:]:
+            layer = segment.split()[0]
+            last = None
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", segment):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                if last is not None:
+                    length[layer] += abs(x - last[0]) + abs(y - last[1])
+                last = (x, y)
+        result[net] = {layer: length[layer] / units for layer in sorted(length)}
+    return result
+
+
+def def_layers(path, net):
+    return def_nets_layers(path, [net])[net]
 
 
 def spef_tree(path, net, pin_cap):
@@ -160,4 +179,5 @@ def main():
             print(f"  {load}: {resistance[load]:.1f} ohm, Elmore delay {elmore[load]:.1f} ps")
 
 
-main()
+if __name__ == "__main__":
+    main()

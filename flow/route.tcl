@@ -76,7 +76,15 @@ if {$::env(SMC_ROUTE_STEP) eq "global"} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -repair_tns 100 -verbose
+  if {$::env(SMC_SCAN) eq "tree"} {
+    # scan inputs to their own margin after the functional paths (plan, Scan), as at the clock tree stage
+    set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+    repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -repair_tns 100 -verbose
+    unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+    repair_timing -hold -hold_margin $::env(SMC_SCAN_HOLD_MARGIN) -verbose
+  } else {
+    repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -repair_tns 100 -verbose
+  }
   # the timing repair's rebuffering and resizing make nets and loads that the design repair above
   # never saw; route 2 ended with 110 slew misses at SS after routing (runs/route_2.rst)
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose

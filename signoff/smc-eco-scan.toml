@@ -1,0 +1,85 @@
+include = ["signoff/smc.limits.toml", "signoff/smc.power.toml"]
+name = "smc-eco"
+design = "$design_file"
+
+# revision B on the base with chains in the clock tree's order (make ... SMC_SCAN=tree), built by make eco in the folder eco
+# from the base's final database in the folder base; it differs from signoff/smc-eco.toml in these folders and in the
+# [frozen] except list, which names the cells that the ECO removed from this base
+[vars]
+design_file = "design-eco.json"
+eco = "build/eco-scan"
+base = "build/backend-scan"
+
+[files]
+synth = "$eco/synth/synth.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+# the base's clock tree and placement stand; the registers that revision B adds hang on its leaf nets, and those far
+# from every leaf buffer of their clock gate on a new leaf buffer fed from the same net as a leaf buffer
+# The except list's cell names are written by flow/eco_frozen.py (make eco-frozen-update) from make eco's cell
+# count, and make eco fails while they differ; the patterns name the added registers.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["u_expand.decode_late_q*", "u_expand.row_late_q*", "u_expand.g_entry*.stored_late_q*",
+  "u_issue.dropped_q*", "u_issue.read_late_q*", "u_issue.merge_late_q*", "u_regs.late_rows_dropped_q*",
+  "clkbuf_eco_sink_*", "_43208_", "_43209_", "_44708_", "_44709_", "_45896_", "_55055_", "_55056_", "_62794_",
+  "_63571_", "_63572_", "_63575_", "_63586_", "_63587_", "_63598_", "_63599_", "_63600_", "_63601_", "_63605_",
+  "_63685_", "_63686_", "_63689_", "_63700_", "_63701_", "_63712_", "_63713_", "_63714_", "_63715_", "_63716_",
+  "_63928_", "_67127_", "_67128_", "_68759_", "_68760_", "hold10658", "hold10659", "hold6077", "hold6078"]
+reason = "revision B adds registers, each a sink on a leaf net of the tree or, for registers placed far from every leaf buffer of their clock gate, on a leaf buffer of their own (clkbuf_eco_sink_*) fed from a leaf buffer's input net, and removes the gates that its changed logic leaves driving nothing; the removed gates are those that make eco lists as removed on the base's final database"
+
+# revision B's own bound on the change
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_resized + cells_moved"
+max = 300
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/smc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/smc_shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ing_write.write_gray_q*", "u_fifo.read_gray_q*", "u_fifo.pop_pointer_q[7]"]
+reason = "FIFO pointers in Gray code, each into a two-flop synchronizer of the other domain; synthesis keeps the read pointer's top Gray bit in the binary pointer's register, which holds the same value"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.request_q*", "u_ing_write.flush_ack_q*"]
+reason = "flush request, raised by a core reset, and its acknowledge: a level handshake through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mac_rst_n"]
+reason = "outside pin; the MAC reset is asserted synchronously through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "outside pin; asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.flag_q*"]
+reason = "end-of-message flags stored beside each FIFO word and read only behind the synchronized write pointer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chained after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["mask_slot[1]", "mask_slot[2]", "mask_slot[3]", "mask_slot[4]", "mask_slot[5]", "sts_tdata[49]", "sts_tdata[50]", "sts_tdata[51]", "sts_tdata[52]", "sts_tdata[53]", "sts_tdata[54]", "sts_tdata[55]"]
+reason = "at 30 kHz a subframe holds slots 0 and 1 only, and the response status is 0 or 1; the interface keeps the O-RAN field widths"
