@@ -337,9 +337,77 @@ Scan
 ----
 
 Full scan with at most 600 flops a chain, sized at no more than 560 so that the late change can add flops. The MAC
-domain flops form chain 0 and the core flops chains 1 to 15, sixteen chains in all. ASAP7 scan flops have only QN,
-so a chain inverts. Flops are swapped after the floorplan and stitched by location after global placement. The clock
-gates' test enable is ``scan_en``. The scan ports stand in the RTL with their outputs tied low.
+domain flops form chain 0 and the core flops chains 1 to 15, sixteen chains in all, each between ``scan_in[i]`` and
+``scan_out[i]`` on the north edge. ASAP7 scan flops have only QN, so a chain inverts. Flops are swapped after the
+floorplan. The clock gates' test enable is ``scan_en``. The scan ports stand in the RTL with their outputs tied low.
+
+Release 1.1 (``SMC_SCAN=location``, the default until release 1.2 signs off) stitches the chains by location over
+5 um columns after global placement, and buffers ``scan_en`` by repair at the clock tree stage. On route 6 that gave
+6,192 hold cells, 5,609 of them on scan inputs, and scan enable branches of about 80 pins behind 70 to 90 um of
+wire with slews up to 295.8 ps at FF (runs/scan_hold_1.rst). Release 1.2 (``SMC_SCAN=tree``) keeps the placement's
+chains only as a start and orders them from the clock tree, and builds the scan enable as a tree of its own.
+
+Chain order. The chains are stitched again at the clock tree stage, once the region tree is built and balanced and
+before any repair, because the order is taken from the tree's leaves, which do not exist before it. The flops of one
+leaf buffer stand together, in a nearest-neighbour walk from where the chain enters the leaf; the leaves of one
+gated branch (clock gate or balance buffer) stand together, latest arrival first, and the branches of a region
+likewise. Regions follow from west to east, each in that order or reversed, whichever costs less: a step from one
+leaf to the next costs its capture clock's lateness on its launch clock beyond 5 ps, which a scan input between
+neighbours meets without a hold cell (a same-leaf pair has about 16 ps of hold slack at FF with no cell). The core
+order is then cut into 15 chains of equal length (355, the last 353) and the MAC domain's 298 flops form chain 0;
+no chain ends on a synchronizer's first stage. ``make tree-report`` traces each chain from its port and fails if a
+chain enters one of its leaves twice; it lists every crossing between leaves by the clock path that the two flops
+share, with the latest capture after its launch. No lock-up latch is used: every crossing stays within one clock.
+
+Hold margins. Functional paths are repaired to 15 ps above the hold uncertainty at the clock tree stage and 20 ps at
+global route, which cover the placement and global route estimates' error on the worst paths. Scan inputs are
+repaired after them, with their checks set aside until then, to 10 ps: between flops that share a leaf the clock
+path is common up to the leaf, and the estimate error of scan pairs from the clock tree stage to the routed database
+was at most 3.0 ps on one leaf and 9.8 ps between regions at the 1st percentile (runs/scan_hold_1.rst). The route
+repair takes every path to 10 ps by the extracted wires, as before.
+
+Scan enable tree. ``scan_en`` is constant in functional operation, so only the tree's leakage counts there, and it
+is timed in the shift mode from its input delay (100 MHz). Its buffers are RVT. The tree is built at the start of the
+clock tree stage, ahead of the clock tree and of every repair, and its nets are then marked dont_touch so that no
+repair rebuilds them; revision B's added flops join their neighbour's leaf. The SE pins of the scan flops (1.05 fF
+each at SS) are clustered by halving along the longer side until a group fits its load and reach, each buffer at
+the centre of its pins, level by level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Load, reach
+     - Cell by load
+     - Derivation
+   * - leaves
+     - 36 fF, 15 um
+     - BUFx4 to 24 fF, BUFx6f to 40 fF
+     - BUFx6f's SS transition at 40 ps input slew is 61 ps at 23 fF and 116 ps at 46 fF (about 92 ps at 36 fF).
+       Within 15 um of the centre a pin sees at most about 25 um of wire at 32 to 46 ohm per um (M2 and M3),
+       0.8 to 1.2 kohm; with half the load beyond it that adds about 15 ps of Elmore delay, some 35 ps of slew.
+       About 20 pins a leaf; revision B adds at most a few flops to one leaf, 1 fF each.
+   * - second
+     - 40 fF, 40 um
+     - as above
+     - Up to about 20 leaf inputs (0.5 fF for BUFx4, 1.1 fF for BUFx6f) and 100 um of wire on M3 and M4.
+   * - third
+     - 60 fF, 60 um
+     - as above, BUFx12f to 80 fF
+     - A few second-level buffers per quarter of the die.
+   * - top and beyond
+     - 80 fF, 90 um
+     - as above
+     - Repeated, with the reach doubled where a level would join nothing, until one buffer is left.
+
+The top buffer stays at the centre of what it drives, and the port reaches it through BUFx6f repeaters, one for
+each 50 um on the line between them. Release 1.1's branches held about 80 pins behind 70 to 90 um of resistive
+wire: 2.2 kohm to the farthest pin and 116 ps of Elmore delay gave 290 ps of slew. The clock gates' SE pins are hung
+on the nearest leaf once the clock tree has placed the gates.
+
+Signal slew. The plan's bound for release 1.2 is 288 ps, 10% below Liberty's 320 ps, at every corner. After the
+route repair, a pin still above 280 ps at either corner gets its driver one size up in its own family and threshold
+voltage (up to three rounds), which leaves 8 ps for the router's change of the resized cells' nets.
 
 Late change
 -----------

@@ -75,6 +75,10 @@ route: $(BACKEND_DIR)/5_route.odb
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/5_1_grt.odb
 	$(call backend_openroad,route.tcl,5_2_route,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_ROUTE_STEP=detail)
 
+# SMC_SCAN=tree: pins above this slew after the repair get their driver one size up (plan, Scan): the plan's
+# 288 ps, 10% below Liberty's 320 ps, less 8 ps for the router's change of the resized cells' nets
+SLEW_TARGET_PS ?= 280
+
 # slew, capacitance and hold by the extracted wires, with an incremental route of what the repair changed
 route-repair: $(BACKEND_DIR)/5_3_repair.odb
 
@@ -82,7 +86,8 @@ $(BACKEND_DIR)/5_3_repair.odb: $(BACKEND_DIR)/5_route.odb flow/repair_route.tcl
 	$(call backend_openroad,repair_route.tcl,5_3_extract,SMC_INPUT_ODB=$< SMC_REPAIR_STEP=extract \
 	  SMC_SPEF=$(BACKEND_DIR)/5_route.spef SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
 	$(call backend_openroad,repair_route.tcl,5_3_repair,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_REPAIR_STEP=repair \
-	  SMC_CLOCK_SINK_REACH_UM=60 SMC_REROUTE_MARGIN_UM=1 SMC_SPEF=$(BACKEND_DIR)/5_route.spef SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
+	  SMC_CLOCK_SINK_REACH_UM=60 SMC_REROUTE_MARGIN_UM=1 SMC_SPEF=$(BACKEND_DIR)/5_route.spef SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)" \
+	  SMC_SLEW_TARGET_PS=$(if $(filter tree,$(SMC_SCAN)),$(SLEW_TARGET_PS)))
 
 final: $(BACKEND_DIR)/6_final.odb
 

@@ -122,6 +122,78 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -skip_pin_swap -verbose
 
+# With SMC_SLEW_TARGET_PS set (plan, Scan), a pin whose slew at either corner is above the target gets its
+# driver one size up in its own family and threshold voltage, in up to three rounds: route 6 kept a 303.6 ps slew
+# at SS on an AND3x1's net, which repair_design above counted and left (runs/scan_hold_1.rst).
+if {[info exists ::env(SMC_SLEW_TARGET_PS)] && $::env(SMC_SLEW_TARGET_PS) ne ""} {
+  set slew_target $::env(SMC_SLEW_TARGET_PS)
+  set dont_use_masters {}
+  foreach pattern $::env(SMC_DONT_USE) {
+    foreach lib_cell [get_lib_cells -quiet */$pattern] {
+      dict set dont_use_masters [get_name $lib_cell] 1
+    }
+  }
+  proc next_size {master} {
+    if {![regexp {^(.+?)x(\d+)(p\d+)?(f|DC)?_ASAP7_75t_(\w+)$} $master -> base drive fraction suffix flavour]} {
+      return ""
+    }
+    set best ""
+    set best_drive ""
+    foreach candidate [[ord::get_db] getLibs] {
+      foreach cell [$candidate getMasters] {
+        set name [$cell getName]
+        if {[dict exists $::dont_use_masters $name]} continue
+        if {![regexp {^(.+?)x(\d+)(p\d+)?(f|DC)?_ASAP7_75t_(\w+)$} $name -> other_base other_drive other_fraction other_suffix other_flavour]} continue
+        if {$other_base ne $base || $other_flavour ne $flavour} continue
+        set value [expr {$other_drive + ($other_fraction eq "" ? 0 : 0.5)}]
+        set current [expr {$drive + ($fraction eq "" ? 0 : 0.5)}]
+        if {$value > $current && ($best_drive eq "" || $value < $best_drive)} {
+          set best $name
+          set best_drive $value
+        }
+      }
+    }
+    return $best
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst > $slew_target} {
+        dict set drivers [[$driver getInst] getName] $worst
+      }
+    }
+    if {[dict size $drivers] == 0} break
+    set swapped 0
+    dict for {name worst} $drivers {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set bigger [next_size $master]
+      if {$bigger eq "" || [$inst isDoNotTouch]} {
+        utl::warn FLW 955 [format "slew %.1f ps on the net of %s (%s), no larger size to take" $worst $name $master]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      utl::info FLW 954 [format "slew %.1f ps on the net of %s: %s to %s" $worst $name $master $bigger]
+      incr swapped
+    }
+    # the timer follows each swap on the same extracted wires
+    if {$swapped == 0} break
+  }
+}
+
 # only new and resized cells move in legalization; the repair leaves its buffers off the site grid and on
 # top of other cells, so those must stay free
 set held {}

@@ -5,8 +5,8 @@
 # pins are clustered into leaves by load and reach, each leaf's buffer at the centre of its pins, and the leaf
 # buffers' inputs are clustered again, level by level with a longer reach, until one buffer is left, which the
 # port drives. Each buffer is sized by its load from the slow corner's Liberty, in RVT, since the scan enable is
-# constant in functional operation and only its leakage counts there. Its nets and buffers are marked dont_touch,
-# so that no later repair rebuilds the tree. The clock gates' SE pins hang on the nearest leaf once the clock tree
+# constant in functional operation and only its leakage counts there. Its nets are marked dont_touch, so that no
+# later repair rebuilds the tree. The clock gates' SE pins hang on the nearest leaf once the clock tree
 # has placed the gates (enable_hang_gates).
 #
 # Settings (plan, Scan): SMC_ENABLE_LEVELS is a list of {load_fF reach_um} per level, leaves first; the last level
@@ -236,12 +236,10 @@ proc enable_hang_gates {} {
     incr moved
   }
   utl::info FLW 986 "scan enable: $moved clock gate SE pins on their nearest leaf"
-  # from here on no repair may change the tree; revision B's added flops join its leaves by flow/eco_apply.tcl
+  # from here on no repair may rebuffer the tree's nets; revision B's added flops join its leaves by
+  # flow/eco_apply.tcl. The buffers themselves stay free: global_connect skips a dont_touch cell's supply pins.
   foreach net $::enable_nets {
     $net setDoNotTouch 1
-  }
-  foreach inst $::enable_cells {
-    $inst setDoNotTouch 1
   }
 }
 utl::info FLW 985 "scan enable tree: [llength $enable_pins] scan flop pins, [llength $enable_cells] buffers in $enable_level levels"

@@ -228,3 +228,42 @@ The read-back's count of register clock pins without a clock arrival, and its Li
 inputs listed in hand-off read-back 1 (``runs/handoff_1.rst``, Checks on bad inputs): the kit's unchanged slow
 Liberty in shift mode (5,536 of 5,634 clock pins without a clock, exit status 1), a sequential file whose gate
 condition is written another way (0 arcs changed for 10 gate cells), and a library list without a sequential file.
+
+Hold and scan enable count on bad inputs
+----------------------------------------
+
+``flow/scan_hold.py`` and ``flow/scan_hold.tcl`` (``make scan-hold``, ``runs/scan_hold_1.rst``) were run on route
+6's tables and databases with one input spoiled at a time. Each run failed with status 1::
+
+   workload power table without hold7647:
+     scan_hold: FAIL, workload power table lacks 1 hold cells, such as hold7647
+   hold7647's kind written scanpair:
+     scan_hold: FAIL, .../fast/hold_cells.tsv: unknown kind scanpair of hold7647
+   a scan pair's slack written nan-x:
+     scan_hold: FAIL, .../fast2/scan_pairs.tsv: slack_without_cells_ps 'nan-x' is not a number
+   the final stage's instance list cut to its first 1,000 lines:
+     scan_hold: FAIL, build/scan-hold/route6/fast/hold_cells.tsv names 6192 hold cells, the final database 133
+   functional constraints without their hold uncertainty (scan_hold.tcl):
+     scan_hold: no hold uncertainty in .../no_hold.sdc
+   a SPEF that does not exist (scan_hold.tcl):
+     scan_hold: cannot read /nonexistent.spef
+
+Stage timing in shift mode on the stock Liberty
+-----------------------------------------------
+
+``flow/stage_check.tcl`` (``make stage-check``) was run once in shift mode at SS on the kit's own sequential
+Liberty, in place of the copies with the clock gate arc's condition dropped, on attempt 1's clock tree database. It
+failed with status 1::
+
+   stage_check: FAIL, 5536 of 5634 register clock pins have no clock arrival, such as {eaxc_id[0]$_SDFFCE_PN0P_/CLK} ...
+
+Chain order check on chains by location
+---------------------------------------
+
+``make tree-report SMC_SCAN=tree``, whose chain section checks that each chain enters each of its leaves once, was
+run on route 6's clock tree database, whose chains are stitched by location. It failed at the first corner with
+status 2 from make::
+
+   scan chains: 16 from the ports, 5621 scan flops, each chain entering each of its leaves once: no,
+     eaxc_id\[54\]$_SDFFCE_PN0P_ (155 re-entries), g_lane\[2\].u_lane.conflict_q\[14\]$_SDFF_PP0_ (172 re-entries), ...
+   tree_report: FAIL at the slow corner

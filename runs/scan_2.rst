@@ -1,0 +1,108 @@
+Scan 2: chains by the clock tree and a scan enable tree (SMC_SCAN=tree)
+=====================================================================
+
+Each attempt ran ``make cts SMC_SCAN=tree`` (``flow/clock.tcl`` with ``flow/scan_enable.tcl`` and
+``flow/scan_restitch.tcl``) on the placement that release 1.1 builds (``3_place.odb``, SHA-1 ``ce2863f3``, the same
+as the release run's clone), 8 threads, in a folder of its own. It was judged at the clock tree stage with the
+placement estimate: ``make scan-hold`` (hold cells by kind, scan pairs, scan enable per corner), ``make
+stage-check`` (setup and hold in both modes at SS, TT and FF, one corner a session), ``make tree-report`` (skew,
+insertion and the chain order) and ``make idle-power``. Release 1.1's clock tree stage (route 6's ``4_cts.odb``,
+rebuilt with the same SHA-1 ``fecc7dcf``) was judged the same way. Standard-cell area is the stage's design area
+less the eleven SRAMs (3,089.9 um2 by their LEF).
+
+Attempt 1: leaves of 24 fF within 12 um
+---------------------------------------
+
+Scan enable levels {24 fF, 12 um}, {40, 40}, {80, 120}, {80, 1000}; the clock gates' SE pins were clustered with the
+flops'. Chains in the tree's order, regions west to east, each latest leaf first. Scan input hold margin 10 ps.
+
+- 557 leaf buffers of about 10 pins, 581 buffers in all. The leaves' slews at SS were 60 ps at the median and 65 ps
+  at the 90th percentile, so the leaves were smaller than they needed to be.
+- The worst scan enable slew, 201.1 ps at SS, was on a leaf with clock gates: the tree was built before the clock
+  tree, which then moved the gates, and the leaf's wire spanned 122.9 um.
+- Hold cells at the stage: 461 (19 between flops, 11 at first flops, 95 functional, 6 SRAM, 330 port), against
+  4,286 for release 1.1's stage.
+
+Attempt 2: leaves of 36 fF within 15 um, gates hung afterwards
+--------------------------------------------------------------
+
+Leaves {36, 15}; the gates' SE pins wait on the top net and are hung on the nearest leaf once the clock tree has
+placed the gates; the single top buffer was moved to the first row below the port.
+
+- 295 leaves (238 BUFx6f, 57 BUFx4), 313 buffers.
+- The top buffer, a BUFx12f sized for the centre of its 17 loads, then drove them from the north edge over a span
+  of 226 um: 712.3 ps of slew at SS, and 15 or 16 slew misses at every corner in ``make stage-check``. Not routed.
+
+Attempt 3: the top at its centre, repeaters from the port, regions turned by cost
+---------------------------------------------------------------------------------
+
+Levels {36, 15}, {40, 40}, {60, 60}, {80, 90}, the reach doubled past the list where a level would join nothing. The
+top buffer stays at the centre of its loads and the port reaches it through two BUFx6f repeaters over 131.3 um.
+Each region's leaf order is kept or reversed, whichever costs less, where a step from one leaf to the next costs its
+capture clock's lateness beyond 5 ps (7 of the 11 core regions were reversed).
+
+- 295 leaves, 17, 4 and 1 buffers above them and 2 repeaters: 319 buffers in 4 levels.
+- Chain crossings (``make tree-report``, FF): 232 within a branch, latest capture 10.0 ps after its launch; 63
+  within a region, 6.9 ps; 11 between regions, 1.4 ps (attempt 1: 41.5 ps between regions). Each chain enters each
+  of its leaves once.
+
+.. list-table:: Clock tree stage, placement estimate
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (route 6)
+     - Attempt 1
+     - Attempt 2
+     - Attempt 3
+   * - Hold cells: between flops / first flops / functional / SRAM / port
+     - 3,842 / 15 / 97 / 2 / 330
+     - 19 / 11 / 95 / 6 / 330
+     - 20 / 11 / 95 / 6 / 330
+     - 24 / 13 / 96 / 6 / 330
+   * - Hold cells, all (area um2)
+     - 4,286 (312.45)
+     - 461 (33.61)
+     - 462 (33.68)
+     - 469 (34.19)
+   * - Standard-cell area (um2)
+     - 5,525
+     - 5,275
+     - 5,258
+     - 5,258
+   * - Scan enable buffers; worst slew SS / TT / FF (ps)
+     - 81 (repair); 182.6 / 174.7 / 178.0
+     - 581; 201.1 / 144.3 / 125.9
+     - 313; 712.3 at SS
+     - 319; 110.6 / 81.9 / 68.8
+   * - Core skew / insertion, SS (ps)
+     - 54.5 / 253.7
+     - 54.5 / 253.7
+     - 54.5 / 253.7
+     - 54.5 / 253.7
+   * - Setup WNS func SS / TT / FF (ps)
+     - 83.1 / 152.3 / 200.6
+     - 83.1 / 152.3 / 200.6
+     - 83.1 / 152.3 / 200.6
+     - 83.1 / 152.3 / 200.6
+   * - Setup WNS shift SS / TT / FF (ps)
+     - 380.5 / 586.9 / 703.5
+     - 382.6 / 591.9 / 710.4
+     - 382.6 / 591.9 / 710.4
+     - 382.6 / 591.9 / 710.4
+   * - Hold WNS SS / TT / FF, both modes (ps)
+     - 10.0 / 16.0 / 3.3
+     - 3.7 / 11.8 / -2.6
+     - 4.0 / 12.1 / -2.0
+     - 12.2 / 14.9 / -0.9
+   * - ``make idle-power`` idle / workload (mW)
+     - 0.407 / 3.917
+     - 0.406 / 3.908
+     - not run
+     - 0.406 / 3.906
+
+The tree itself is the same in every attempt, so skew and insertion do not change. The hold misses at FF in the
+attempts are scan-in ports into their chain's first flop (for attempt 3, one path of -0.9 ps): the port's hold
+budget starts at the mean clock arrival. The clock tree stage, with both corners in one session, read +9.8 ps of
+hold at FF and repaired none of them; timed one corner a session, as sign-off does, they miss.
+
+Attempt 3 met the stage's targets and was routed (``build/backend-scan``): see Route below.
