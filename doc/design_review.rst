@@ -245,6 +245,14 @@ column says so and the test column names the run that shows it.
      - Chains stitched by location cross regions and the ungated registers, so shift hold could fail at FF, and
        revision B's new chain links have no hold check.
      - medium
-     - The flow repairs hold at the clock tree stage on every timed path, scan inputs included, and revision B's
-       hold round covers its new links. The core reset synchronizer is not a scan flop.
-     - sign-off slack in the shift mode at FF, ``make scan-sim`` on each revision
+     - Release 1.1: the flow repairs hold at the clock tree stage on every timed path, scan inputs included, and
+       revision B's hold round covers its new links; that took 5,609 hold cells on scan inputs (runs/scan_hold_1.rst).
+       Release 1.2 (``SMC_SCAN=tree``): the chains are stitched again from the built tree, each leaf's flops
+       together and the leaves of a branch and the branches of a region by arrival, each region turned by cost, so
+       a chain crosses between leaves only where the capture clock comes at most a few ps after the launch; scan
+       inputs are repaired to their own 10 ps margin after the functional paths (plan, Scan). The core reset
+       synchronizer is not a scan flop.
+     - Release 1.1: sign-off slack in the shift mode at FF, ``make scan-sim`` on each revision. Release 1.2: the
+       chain section of ``make tree-report`` (each chain enters each leaf once; crossings with their skew), seen to
+       fail on chains by location; ``make scan-hold`` counts (runs/scan_2.rst); sign-off shift hold at FF and
+       ``make scan-sim`` on each revision

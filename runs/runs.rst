@@ -342,3 +342,39 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - as route 6 / ECO 5
      - signoff_9
+   * - Scan 2 attempt 1: chains by the tree, scan enable leaves of 24 fF and 12 um (``SMC_SCAN=tree``)
+     - clock tree stage
+     - +83.1 / +200.6 (SS / FF, one corner a session)
+     - 0
+     - +3.7 / -2.6 (SS / FF; the FF miss on scan-in ports)
+     - none
+     - not routed
+     - 5,275 standard cells; 461 hold cells
+     - scan_2
+   * - Scan 2 attempt 2: leaves of 36 fF and 15 um, the top buffer at the port
+     - clock tree stage; the top net 712.3 ps of slew at SS, not routed
+     - +83.1 / +200.6
+     - 0
+     - +4.0 / -2.0
+     - none
+     - not routed
+     - 5,258; 462 hold cells
+     - scan_2
+   * - Scan 2 attempt 3: the top at its centre with repeaters from the port, regions turned by cost
+     - clock tree stage
+     - +83.1 / +200.6
+     - 0
+     - +12.2 / -0.9
+     - none
+     - not routed
+     - 5,258; 469 hold cells
+     - scan_2
+   * - Route 7: scan 2 attempt 3 routed (``build/backend-scan``)
+     - final database and GDS
+     - +13.6 / +208.6 (flow, after route repair)
+     - 0
+     - +27.2 / +10.2 (flow)
+     - none
+     - 0 markers
+     - 8,432 design area (8,824 for route 6); 664 hold cells
+     - scan_2

@@ -105,4 +105,28 @@ attempts are scan-in ports into their chain's first flop (for attempt 3, one pat
 budget starts at the mean clock arrival. The clock tree stage, with both corners in one session, read +9.8 ps of
 hold at FF and repaired none of them; timed one corner a session, as sign-off does, they miss.
 
-Attempt 3 met the stage's targets and was routed (``build/backend-scan``): see Route below.
+Attempt 3 met the stage's targets and was routed (``build/backend-scan``). In the three attempts the scan enable
+tree's buffers were dont_touch as well as its nets; global route's ``global_connect`` then skipped their supply pins
+(ODB-0383 for each), so the first global route was stopped, the buffers left free (the nets stay dont_touch) and the
+clock tree stage built again, with the same figures as attempt 3.
+
+Route 7: attempt 3 routed
+-------------------------
+
+``make gds SMC_SCAN=tree`` from the clock tree stage (``build/backend-scan``; 4_cts 299 s, global route 449 s,
+detailed route 2,571 s, extraction and route repair 1,503 s, final 127 s, 8 threads).
+
+- Global route: setup +33.2 ps at SS and hold -3.9 ps at FF before repair; the functional repair inserted 164 hold
+  cells and the scan inputs' pass 20; then +79.8 ps setup at SS, +10.1 ps hold at FF, no slew or capacitance miss.
+  Route 6's global route read -63.2 ps before repair and took 1,906 hold cells there.
+- Detailed route: 0 markers.
+- Route repair, by the extracted wires: 11 hold cells; one pin above the 280 ps slew target
+  (``place3625``'s net, 280.7 ps), whose BUFx2 became a BUFx3; 614 nets rerouted, 0 markers.
+- Final, in the flow's two-corner session: setup +13.6 ps at SS, hold +10.2 ps at FF. 664 hold cells in all
+  (route 6: 6,192); design area 8,432 um2 with the SRAMs (route 6: 8,824).
+
+Setup is 39 ps lower than route 6's +52.6 ps on the same path, the expander's row path into
+``u_expand.row_bits_q[259]``, with the same placement. In route 6 the global route's estimate read -63.2 ps before
+repair, and the setup repair there sized ``_49076_`` up from INVx1 to INVx2 and ``_49077_`` from AO21x1 to AO21x2;
+route 7's estimate read +33.2 ps, so nothing on the path was sized, and its routed wires cost more than the
+estimate. The flow repairs setup to a margin of 0 (``SETUP_SLACK_MARGIN``), so nothing holds that margin.
