@@ -8,14 +8,25 @@ SCAN_HOLD_ODB ?= $(BACKEND_DIR)/6_final.odb
 SCAN_HOLD_SPEF ?= $(BACKEND_DIR)/6_final.spef
 SCAN_HOLD_DEF ?= $(BACKEND_DIR)/6_final.def
 SCAN_HOLD_POWER_SIGNOFF ?= build/signoff/smc-base/power/instances.tsv
-SCAN_HOLD_POWER_WORKLOAD ?= $(POWER_DIR)/reports/workload.instances.tsv
+# per-instance power with the workload's activity that make idle-power leaves in POWER_DIR (flow/instance_power.tcl)
+SCAN_HOLD_POWER_WORKLOAD ?= $(SCAN_HOLD_DIR)/workload_instances.tsv
 # cells that the flow's hold repair inserts are named hold followed by a number
 SCAN_HOLD_PATTERN ?= ^hold\d+$$
 SCAN_HOLD_THREADS ?= 8
 
+SCAN_HOLD_POWER_ODB ?= $(SCAN_HOLD_ODB)
+SCAN_HOLD_POWER_SPEF ?= $(SCAN_HOLD_SPEF)
+
 .PHONY: scan-hold
 
-scan-hold:
+$(SCAN_HOLD_DIR)/workload_instances.tsv: $(POWER_DIR)/workload.vcd flow/instance_power.tcl
+	mkdir -p $(SCAN_HOLD_DIR)
+	env SMC_PLATFORM=$(BACKEND_PLATFORM) SMC_LIBS="$(POWER_LIBS)" SMC_ODB=$(SCAN_HOLD_POWER_ODB) SMC_SPEF=$(SCAN_HOLD_POWER_SPEF) \
+	  SMC_SDC=sdc/smc_func.sdc SMC_SCOPE=$(POWER_SCOPE) SMC_ACTIVITY=$< SMC_OUT=$@ \
+	  openroad -threads 4 -no_init -exit flow/instance_power.tcl > $(SCAN_HOLD_DIR)/workload_instances.log 2>&1 \
+	  || { tail -5 $(SCAN_HOLD_DIR)/workload_instances.log; exit 1; }
+
+scan-hold: $(SCAN_HOLD_POWER_WORKLOAD)
 	mkdir -p $(SCAN_HOLD_DIR)
 	for stage in $(SCAN_HOLD_STAGES); do \
 	  name=$${stage%%=*}; odb=$${stage#*=}; \

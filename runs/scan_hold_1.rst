@@ -14,8 +14,10 @@ as the flow's ``repair_timing`` names them, and is counted at the first stage wh
 read from its worst hold path at FF: the path's start (a register clock pin, an SRAM clock pin or an input port) and
 the end, past hold and repair buffers, with the least hold slack (a scan input, a data pin, an SRAM pin or an output
 port). Power per cell is sign-off 8's ``power/instances.tsv`` (TT, sign-off's activity) and the workload run of
-``make idle-power`` (``workload.instances.tsv``, which ``tests/power/run_power.tcl`` now writes beside its group
-report). Every table is in ``runs/scan_hold_1_tables.rst``, written by the script.
+``make idle-power``: ``flow/instance_power.tcl`` reads the VCD that the workload run leaves
+(``build/power/workload.vcd``) with the same database, constraints, extraction and typical Liberty as
+``tests/power/run_power.tcl``, which is locked, and writes each instance's power. Every table is in
+``runs/scan_hold_1_tables.rst``, written by the script.
 
 The script was seen to fail on bad inputs (``runs/checks_bad_input.rst``): a workload power table without one hold
 cell, a hold cell of an unknown kind, a slack that is not a number, a last stage's instance list that lacks the hold

@@ -48,15 +48,6 @@ set annotated_pct [expr {100.0 * $annotated / ($annotated + $missing)}]
 
 # power by group; standard cells are the total less the SRAM macros
 report_power -digits 6 > $report.power
-
-# power of each instance with this run's activity, for records that count power by cell
-set table [open $report.instances.tsv w]
-puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
-foreach inst [sta::network_leaf_instances] {
-  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] \
-    {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
-}
-close $table
 set power_file [open $report.power]
 set power_text [read $power_file]
 close $power_file
