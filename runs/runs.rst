@@ -378,3 +378,12 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - 8,432 design area (8,824 for route 6); 664 hold cells
      - scan_2
+   * - Sign-off of route 7 (``signoff run -D backend=build/backend-scan``), not recorded
+     - every check passed but record, which compares with release 1.1's figures
+     - +13.6 (SS, sign-off)
+     - 0
+     - +10.2 at FF (sign-off)
+     - none
+     - 0 markers
+     - 5,230.6 (sign-off cell area)
+     - scan_2

@@ -130,3 +130,75 @@ Setup is 39 ps lower than route 6's +52.6 ps on the same path, the expander's ro
 repair, and the setup repair there sized ``_49076_`` up from INVx1 to INVx2 and ``_49077_`` from AO21x1 to AO21x2;
 route 7's estimate read +33.2 ps, so nothing on the path was sized, and its routed wires cost more than the
 estimate. The flow repairs setup to a margin of 0 (``SETUP_SLACK_MARGIN``), so nothing holds that margin.
+
+Sign-off of route 7
+-------------------
+
+``signoff run signoff/smc.toml -D backend=build/backend-scan -j 7 --out build/signoff/scan-base`` (05:59 to 07:12;
+a first run at 05:59 was stopped at its lock failure, see below). Every check passed but ``record``:
+``SIGNOFF FAIL smc-base (not signed off): 29 passed; failed: record``. The record check compares the figures with
+``runs/signoff.csv``, which holds release 1.1's: cell area 5,230.6 against 5,622.3 um2, setup +13.6 against
++52.6 ps and wire length 349,193 against 339,710 um are outside its tolerances. ``runs/signoff.csv`` stays release
+1.1's while release 1.1 is the default build, since ``make signoff`` on it must pass; route 7 is recorded once
+release 1.2 becomes the default. The first run failed ``lock`` as well: ``tests/power/run_power.tcl``, which is
+locked, had been given a per-instance table; it was put back and the table moved to ``flow/instance_power.tcl``.
+
+.. list-table:: Route 7 against route 6 (sign-off 8), figures of sign-off unless named
+   :header-rows: 1
+
+   * - Figure
+     - Route 6 (release 1.1)
+     - Route 7
+   * - Hold cells on scan inputs (``make scan-hold``)
+     - 5,609
+     - 68 (45 between flops, 23 at first flops), 98.8% fewer
+   * - Hold cells in all; their area
+     - 6,192; 451.40 um2
+     - 664; 48.41 um2
+   * - ``cell_area_um2``
+     - 5,622.3
+     - 5,230.6
+   * - ``cell_power_mw``
+     - 2.362
+     - 2.355
+   * - ``make idle-power`` workload / idle (mW)
+     - 3.947 / 0.410
+     - 3.935 / 0.408
+   * - Worst signal slew SS / TT / FF (ps)
+     - 303.6 / 283.1 / 295.8
+     - 275.9 / 235.8 / 234.9
+   * - Scan enable's worst slew SS / TT / FF (``make scan-hold``)
+     - 284.1 / 283.1 / 295.8
+     - 170.6 / 132.5 / 117.0
+   * - Setup, func / shift at SS (ps)
+     - +52.6 / +412.1
+     - +13.6 / +371.5
+   * - Hold at FF, both modes (ps)
+     - +11.1
+     - +10.2
+   * - Core skew / latency at SS (ps)
+     - 51.7 / 242.5
+     - 59.2 / 215.1
+   * - Clock slew at TT (ps)
+     - 41.5
+     - 48.8
+   * - IR drop
+     - 0.96%
+     - 0.96%
+   * - Wire length (um)
+     - 339,710
+     - 349,193
+   * - ``bench_merge_cycles``
+     - 112
+     - 112
+
+Own checks on route 7: ``make tree-report SMC_SCAN=tree`` passed at both corners (register skew 59.2 / 49.6 ps,
+insertion 246.4 / 168.4 ps at SS / FF by the flow's extraction; each chain enters each of its leaves once; 232
+crossings within a branch, 63 within a region and 11 between regions, whose latest capture comes 7.0 ps after its
+launch at SS and 1.8 ps at FF); ``make scan-sim`` passed on every chain; ``make slvt-check``: 9.2% SLVT against 28%.
+The floorplan check, the four-state simulation and the clock gate check were not run on route 7; its placement is
+release 1.1's.
+
+At FF the scan pairs on one leaf (5,299) carry 7 hold cells, with 0.5 ps of skew at the median and 16.9 ps of
+slack without cells; the 306 crossings carry 38, and the 16 first flops 23 (``runs/scan_2_tables.rst``). Setup fell to
++13.6 ps, as at route 7's route repair (above); it is met, with less margin than release 1.1.

@@ -111,6 +111,20 @@ is still built by `SMC_TREE=first` (`rtl/first/`, `flow/clock_first.tcl`), and i
 the limits now hold (2.976 mW against 2.68). The items listed in the integration note's open items (SRAM layout,
 hold margin at the top) are for the chip.
 
+**Open: release 1.2**, chains in the clock tree's order and a designed scan enable tree, chosen by `SMC_SCAN=tree`
+while the default build stays release 1.1's (plan, Scan; `build/backend-scan`, `build/eco-scan`,
+`signoff/smc-eco-scan.toml`). Measured first on route 6 (`runs/scan_hold_1.rst`, `make scan-hold`): 6,192 hold
+cells, 5,609 of them on scan inputs, from chains that cross 3,013 times between leaves and from a hold margin
+above what a same-leaf pair needs; scan enable branches of about 80 pins gave 295.8 ps of slew at FF. Route 7
+(`runs/scan_2.rst`, the third attempt at the clock tree stage, commit 4347932 for its flow) has 664 hold cells, 68
+on scan inputs, standard-cell area 5,230.6 against 5,622.3 um2, `cell_power_mw` 2.355 against 2.362, the workload
+3.935 against 3.947 mW and idle 0.408 against 0.410 mW, worst signal slew 275.9 ps at SS (scan enable 170.6 ps),
+setup +13.6 ps (against +52.6) and hold +10.2 ps at FF. Its sign-off run passed every check but the record, which
+compares with release 1.1's `runs/signoff.csv`; it is not signed off. Revision B on it (ECO 6, `runs/eco_6.rst`) is
+being built: its cone step gives ECO 5's 256 gates, and the 31 gates that the region netlist needs beyond release
+1.0's are traced to the patch of the registers' read data. Not yet done: revision B's count and sign-off, the
+record and release runs, the hand-off, the integration note, the layout picture and the README's table for 1.2.
+
 ## Layout of the repository
 
 | Path | Contents |
