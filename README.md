@@ -27,7 +27,10 @@ on route 6's database at commit 84bbf5c), both judged by `signoff run --record` 
 commit 49e6c6e, with the own checks run there, unless a row names another run. Commits after 49e6c6e change
 records, documents and the layout picture, the hand-off's netlist read-back (`flow/handoff.mk`,
 `flow/check_handoff.tcl`, `flow/icg_clock_arc.awk`, commit 214cdd2) and add an analysis script (`flow/net_rc.py`);
-none changes the RTL, the constraints, the flow to GDS, the ECO, sign-off's inputs or the hand-off views. The SRAM has a typical-only Liberty, so figures
+none changes the RTL, the constraints, sign-off's inputs or the hand-off views. From commit 598df09 the flow
+scripts also hold release 1.2's scan order behind `SMC_SCAN=tree` (open, see [Status](#status)); the default
+`SMC_SCAN=location` runs release 1.1's commands, and its clock tree stage rebuilt route 6's `4_cts.odb` with the
+same SHA-1 on this machine. The SRAM has a typical-only Liberty, so figures
 that rest on it are estimates. Release 1.0's figures (route 5, ECO 4, sign-off 7) are in the last column.
 
 | Target | Specification | Revision A | Revision B | Run | Release 1.0 (A / B) |
