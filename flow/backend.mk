@@ -148,10 +148,10 @@ tree-report: $(BACKEND_DIR)/6_final.odb
 .PHONY: layout-picture power-sources
 
 layout-picture: $(BACKEND_DIR)/6_final.gds
-	klayout -zz -rd gds=$< -rd lefs="$(call backend_orfs_value,ADDITIONAL_LEFS)" -rd picture=$(BACKEND_DIR)/layout.png \
-	  -rd width=2400 -r flow/layout_picture.py
-	klayout -zz -rd gds=$< -rd lefs="$(call backend_orfs_value,ADDITIONAL_LEFS)" -rd picture=runs/layout.png \
-	  -rd width=640 -r flow/layout_picture.py
+	klayout -zz -rd gds=$< -rd lefs="$(call backend_orfs_value,ADDITIONAL_LEFS)" -rd def_file=$(BACKEND_DIR)/6_final.def \
+	  -rd picture=$(BACKEND_DIR)/layout.png -rd width=2400 -r flow/layout_picture.py
+	klayout -zz -rd gds=$< -rd lefs="$(call backend_orfs_value,ADDITIONAL_LEFS)" -rd def_file=$(BACKEND_DIR)/6_final.def \
+	  -rd picture=runs/layout.png -rd width=640 -r flow/layout_picture.py
 
 # bump feeds of the final layout for sign-off's drop analysis
 power-sources: signoff/smc.power.toml

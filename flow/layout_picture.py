@@ -2,7 +2,10 @@ import re
 
 import pya
 
-# run as: klayout -zz -rd gds=FILE -rd lefs="FILE ..." -rd picture=FILE.png -rd width=PIXELS -r layout_picture.py
+# run as: klayout -zz -rd gds=FILE -rd lefs="FILE ..." -rd def_file=FILE.def -rd picture=FILE.png -rd width=PIXELS
+#   -r layout_picture.py
+# The picture shows the SRAMs by unit, the standard cells' density in 2 um tiles, the registers coloured by unit
+# and the clock trunk's routed wires from the root through the region gates to each region's driver (from the DEF).
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
@@ -58,10 +61,85 @@ def show(layer, colour):
     properties.width = 0
     view.insert_layer(view.end_layers(), properties)
 
-# faint cells and routing
-show(100, 0xeeebe5)
-for layer, colour in ((20, 0xdde1e6), (30, 0xd8dee6), (40, 0xd9e2dc), (50, 0xe1dbe7), (60, 0xe8dfd2), (70, 0xdcdcdc)):
-    show(layer, colour)
+# standard cells: density of cell area in tiles, and the registers by unit
+tile = round(2.0 / layout.dbu)
+density = {}
+registers = {}
+units = (("u_ing_write.", 0), ("u_fifo.", 1), ("u_parse.", 2), ("u_expand.", 3), ("g_lane[", 4), ("u_issue.", 5),
+         ("u_build.", 6), ("u_regs.", 7))
+for instance in top.each_inst():
+    cell = instance.cell.name
+    if "_ASAP7_75t_" not in cell or cell.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    box = instance.bbox()
+    key = (box.center().x // tile, box.center().y // tile)
+    density[key] = density.get(key, 0) + box.area()
+    if cell.startswith(("SDFH", "DFF", "ASYNC")):
+        name = instance.property(1) or ""
+        unit = next((number for prefix, number in units if name.startswith(prefix)), None)
+        if unit is None and not name.startswith(("u_core_reset.",)):
+            unit = 8
+        if unit is not None:
+            registers.setdefault(unit, []).append(box)
+if not density:
+    raise RuntimeError("no standard cells in %s" % gds)
+shades = [layout.layer(pya.LayerInfo(1010 + level, 0)) for level in range(4)]
+for (x, y), area in density.items():
+    share = area / float(tile * tile)
+    level = 0 if share < 0.4 else 1 if share < 0.6 else 2 if share < 0.8 else 3
+    top.shapes(shades[level]).insert(pya.Box(x * tile, y * tile, (x + 1) * tile, (y + 1) * tile))
+for level, colour in enumerate((0xf4f2ee, 0xe6e2da, 0xd6d0c4, 0xc4bcac)):
+    show(1010 + level, colour)
+unit_colours = (0x2e7d32, 0x00897b, 0x6a1b9a, 0xef6c00, 0x1565c0, 0xc62828, 0x8d6e63, 0xad1457, 0x757575)
+for unit, boxes in registers.items():
+    layer = layout.layer(pya.LayerInfo(1020 + unit, 0))
+    for box in boxes:
+        top.shapes(layer).insert(box)
+    show(1020 + unit, unit_colours[unit])
+
+# the clock trunk: routed wires of the root nets, of each region gate's or stand-in's output and of the delay
+# buffers below them, up to each region's driver
+def trunk_wires(path):
+    wires = []
+    inside = False
+    text = []
+    with open(path) as handle:
+        units_line = None
+        for line in handle:
+            if units_line is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units_line = int(line.split()[3])
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if inside:
+                text.append(line)
+                if line.rstrip().endswith(";"):
+                    net = " ".join(text)
+                    text = []
+                    if re.search(r"\( (clkbuf_root_\S+|clkbuf_trunk_\S+|latency_\S+) Y \)|\( \S*u_unit_gate\.u_cell GCLK \)", net):
+                        net = re.sub(r"\b(?:RECT|VIRTUAL)\s*\([^)]*\)", " ", net)
+                        for segment in re.split(r"(?:ROUTED|NEW)\s+", net)[1:]:
+                            points = []
+                            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", segment):
+                                last = points[-1] if points else (0, 0)
+                                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                                wires.append((x1, y1, x2, y2))
+    if units_line is None:
+        raise RuntimeError("no UNITS DISTANCE MICRONS in %s" % path)
+    scale = 1.0 / (units_line * layout.dbu)
+    return [tuple(round(value * scale) for value in wire) for wire in wires]
+
+def_file = globals().get("def_file", "")
+wires = trunk_wires(def_file) if def_file else []
+if def_file and not wires:
+    raise RuntimeError("no clock trunk wires in %s" % def_file)
+trunk = layout.layer(pya.LayerInfo(1030, 0))
+half = round(0.35 / layout.dbu)
+for x1, y1, x2, y2 in wires:
+    top.shapes(trunk).insert(pya.Box(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
 
 # outlines and labels are drawn as shapes, so they scale with the picture
 outline = layout.layer(pya.LayerInfo(1000, 0))
@@ -98,7 +176,7 @@ for box, names in blocks:
     text.move(box.center().x, box.center().y)
     top.shapes(lettering).insert(text)
 
-for layer, colour in ((1000, 0xa0a4a8), (1001, 0xe4ecf6), (1002, 0x27476e), (1003, 0x1c2f4a)):
+for layer, colour in ((1000, 0xa0a4a8), (1001, 0xe4ecf6), (1002, 0x27476e), (1003, 0x1c2f4a), (1030, 0xd50000)):
     show(layer, colour)
 
 view.max_hier()
