@@ -48,3 +48,26 @@ and so on). The two base netlists come from RTL that differs only in the clock o
 unit's read path differently around them. On release 1.0's netlist the patch stops at existing logic for those
 two register bits; on the region netlist it rebuilds that part from the register outputs. Which synthesis step made
 the difference, and which existing net release 1.0's patch reuses, were not traced.
+
+Result
+------
+
+``make eco SMC_SCAN=tree`` (cone step 1,156 s, edit 2,606 s, repair 1,005 s, rehang 1,002 s, hold 70 s, final 112 s,
+8 threads): 297 cells added (256 cone gates, 25 registers, 1 leaf buffer of its own for added flops, 7 hold cells,
+6 repair buffers and 2 slew buffers), 0 resized, 0 moved, 35 removed; ECO 5 on route 6 added 297 as well and removed
+37. The new base does not change the count. The first ``make eco`` failed its [frozen] check, as it must on a new
+base: the except list named route 6's removed hold cells (``hold10658``, ``hold10659``, ``hold6077``, ``hold6078``)
+where this ECO removed ``hold5094`` and ``hold5095``; ``make eco-frozen-update SMC_SCAN=tree`` rewrote the list of
+``signoff/smc-eco-scan.toml`` and ``make eco`` then passed. Flow figures of the final database: setup +14.9 ps at
+SS, hold +10.1 ps at FF.
+
+Own checks run on it: ``make scan-sim`` passed on every chain. ``make tree-report SMC_SCAN=tree`` passed its skew and
+insertion (54.3 / 245.7 ps at SS by the flow's extraction) and FAILED its chain order: chains re-enter leaves (3
+re-entries on the chain that starts at ``g_lane[0].u_lane.conflict_q[52]`` and others). The edit stage stitches each
+added flop just ahead of a flop on the leaf net where it hangs, but the rehang stage then moves 18 of the 25 added
+flops to another leaf net of their clock gate (and 15 of them onto a leaf buffer of their own) without moving them
+in the chain, so those flops no longer share a leaf with their chain neighbours; the worst crossing within a branch
+is then 24.6 ps, into ``u_regs.late_rows_dropped_q[9]``. The fix belongs in the rehang stage (restitch each moved
+flop beside a neighbour on its new leaf) and needs a new ECO run; it was not made in this session.
+
+``signoff run signoff/smc-eco-scan.toml`` was started on this database; its result is not recorded here.

@@ -387,3 +387,12 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - 5,230.6 (sign-off cell area)
      - scan_2
+   * - ECO 6: revision B on route 7 (``make eco SMC_SCAN=tree``)
+     - final database and GDS; 297 added, 35 removed; the chain-order check of ``make tree-report`` fails
+     - +14.9 (SS, flow)
+     - 0
+     - +10.1 at FF (flow)
+     - none
+     - 0 markers
+     - as route 7 with the change
+     - eco_6

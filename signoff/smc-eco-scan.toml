@@ -27,7 +27,7 @@ except = ["u_expand.decode_late_q*", "u_expand.row_late_q*", "u_expand.g_entry*.
   "clkbuf_eco_sink_*", "_43208_", "_43209_", "_44708_", "_44709_", "_45896_", "_55055_", "_55056_", "_62794_",
   "_63571_", "_63572_", "_63575_", "_63586_", "_63587_", "_63598_", "_63599_", "_63600_", "_63601_", "_63605_",
   "_63685_", "_63686_", "_63689_", "_63700_", "_63701_", "_63712_", "_63713_", "_63714_", "_63715_", "_63716_",
-  "_63928_", "_67127_", "_67128_", "_68759_", "_68760_", "hold10658", "hold10659", "hold6077", "hold6078"]
+  "_63928_", "_67127_", "_67128_", "_68759_", "_68760_", "hold5094", "hold5095"]
 reason = "revision B adds registers, each a sink on a leaf net of the tree or, for registers placed far from every leaf buffer of their clock gate, on a leaf buffer of their own (clkbuf_eco_sink_*) fed from a leaf buffer's input net, and removes the gates that its changed logic leaves driving nothing; the removed gates are those that make eco lists as removed on the base's final database"
 
 # revision B's own bound on the change

@@ -123,10 +123,13 @@ above what a same-leaf pair needs; scan enable branches of about 80 pins gave 29
 on scan inputs, standard-cell area 5,230.6 against 5,622.3 um2, `cell_power_mw` 2.355 against 2.362, the workload
 3.935 against 3.947 mW and idle 0.408 against 0.410 mW, worst signal slew 275.9 ps at SS (scan enable 170.6 ps),
 setup +13.6 ps (against +52.6) and hold +10.2 ps at FF. Its sign-off run passed every check but the record, which
-compares with release 1.1's `runs/signoff.csv`; it is not signed off. Revision B on it (ECO 6, `runs/eco_6.rst`) is
-being built: its cone step gives ECO 5's 256 gates, and the 31 gates that the region netlist needs beyond release
-1.0's are traced to the patch of the registers' read data. Not yet done: revision B's count and sign-off, the
-record and release runs, the hand-off, the integration note, the layout picture and the README's table for 1.2.
+compares with release 1.1's `runs/signoff.csv`; it is not signed off. Revision B on it (ECO 6, `runs/eco_6.rst`): the
+cone step gives ECO 5's 256 gates, the count is 297 of 300 as before, and the 31 gates that the region netlist
+needs beyond release 1.0's are traced to the patch of the registers' read data. ECO 6 fails the chain-order check
+of `make tree-report`: the rehang stage moves 18 added flops to other leaves without moving them in the chains, so
+it needs a fix in that stage and a new run. Not yet done: that fix, revision B's sign-off, the record and release
+runs, the hand-off, the integration note, the regenerated layout picture (`flow/layout_picture.py` now draws cell
+density, registers by unit and the clock trunk) and the README's table for 1.2.
 
 ## Layout of the repository
 
