@@ -70,4 +70,8 @@ in the chain, so those flops no longer share a leaf with their chain neighbours;
 is then 24.6 ps, into ``u_regs.late_rows_dropped_q[9]``. The fix belongs in the rehang stage (restitch each moved
 flop beside a neighbour on its new leaf) and needs a new ECO run; it was not made in this session.
 
-``signoff run signoff/smc-eco-scan.toml`` was started on this database; its result is not recorded here.
+``signoff run signoff/smc-eco-scan.toml -j 12 --out build/signoff/scan-eco`` was started on this database and
+stopped after 28 checks, so there is no verdict. All passed (frozen among them: the except list allows 26 clock
+tree and 35 placement changes) but ``clocks``: clock slew at TT is 62.7 ps against 60 ps, at
+``g_lane[0].u_lane.writeback_q[1]``'s clock pin, 11 of 5,648 clock pins over, in both modes. Which leaf net the
+rehang stage overloaded there was not read; the fix of the rehang stage above must cover it.

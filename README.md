@@ -127,7 +127,8 @@ compares with release 1.1's `runs/signoff.csv`; it is not signed off. Revision B
 cone step gives ECO 5's 256 gates, the count is 297 of 300 as before, and the 31 gates that the region netlist
 needs beyond release 1.0's are traced to the patch of the registers' read data. ECO 6 fails the chain-order check
 of `make tree-report`: the rehang stage moves 18 added flops to other leaves without moving them in the chains, so
-it needs a fix in that stage and a new run. Not yet done: that fix, revision B's sign-off, the record and release
+it needs a fix in that stage and a new run; a partial sign-off run of it also found clock slew 62.7 ps at TT
+against 60 ps on 11 clock pins. Not yet done: that fix, revision B's sign-off, the record and release
 runs, the hand-off, the integration note, the regenerated layout picture (`flow/layout_picture.py` now draws cell
 density, registers by unit and the clock trunk) and the README's table for 1.2.
 
