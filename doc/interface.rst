@@ -270,7 +270,7 @@ these two bytes. ef set means that another extension follows. extLen 0 makes the
    * - 6
      - byte 2 to 5: repetition (bit 31), rbgSize (30:28), rbgMask (27:0). Byte 6 to 7: priority (15:14),
        symbolMask (13:0). extLen must be 2.
-     - RBG mask. rbgSize codes 1 to 5 give groups of 1, 2, 4, 8 and 16 PRBs. Codes 0, 6 and 7 are malformed.
+     - RBG mask. rbgSize codes 1 to 7 give groups of 1, 2, 3, 4, 6, 8 and 16 PRBs. Code 0 is malformed.
    * - 12
      - byte 2 to 3: priority (15:14), symbolMask (13:0). Then pairs of offStartPrb (8 bits) and numPrb (8 bits),
        padded with zero bytes to the end of the extension. extLen must be 2 or 3, giving one to four pairs. A pair
@@ -307,7 +307,8 @@ A fault found after the message has been counted adds nothing.
 A section's fields are complete once its last byte, including its extensions, is read. Its arrival is the core cycle
 in which the FIFO word holding that last byte is read. A fault found later in the same message, such as a payload
 size or section count mismatch, does not withdraw sections that arrived before it. The message then counts once in
-``MSG_MALFORMED`` and its remaining sections are dropped.
+``MSG_MALFORMED`` and its remaining sections are dropped. A wrong ``ing_tkeep`` on a beat before the last is found
+when the word of that beat is read, ahead of any section that ends in that word, so such a section is dropped too.
 
 Sequence check
 ~~~~~~~~~~~~~~

@@ -68,15 +68,15 @@
    logic [DEPTH-1:0] entry_shift;
    logic [2:0]   count_q;
    logic [2:0]   count_next;
-@@ -158,7 +158,7 @@
+@@ -155,7 +155,7 @@
    logic [3:0]   row_age_q;
    logic [BITS-1:0] row_bits_q;
  
 -  logic         unit_enable;
 +  (* keep *) logic         unit_enable;
  
-   function automatic logic [11:0] compress_sum(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
-     compress_sum = a ^ b ^ c;
+   // rbgSize codes 1 to 7, from the O-RAN table
+   function automatic int group_prbs(input int code);
 --- a/rtl/smc_issue.sv
 +++ b/rtl/smc_issue.sv
 @@ -60,7 +60,7 @@

@@ -134,8 +134,8 @@
 +  logic         decode_late_q;
    logic [11:0]  decode_low_q [5];
    logic [11:0]  decode_end_q [5];
-   logic [3:0]   decode_start_q;
-@@ -156,6 +161,7 @@
+   logic         decode_start_q;
+@@ -153,6 +158,7 @@
    logic [13:0]  row_rest_q;
    logic         row_first_q;
    logic [3:0]   row_age_q;
@@ -143,7 +143,7 @@
    logic [BITS-1:0] row_bits_q;
  
    (* keep *) logic         unit_enable;
-@@ -233,8 +239,8 @@
+@@ -240,8 +246,8 @@
      incoming.rbg = sec_rbg_mask;
    end
  
@@ -154,7 +154,7 @@
  
    // the queue shifts towards entry 0, so the decode stage reads its oldest entry without a multiplexer
    assign pop = entry_valid_q[0] & decode_free;
-@@ -267,11 +273,15 @@
+@@ -274,11 +280,15 @@
      for (e = 0; e < DEPTH; e++) begin : g_entry
        entry_t stored_q;
        entry_t shifted;
@@ -170,7 +170,7 @@
        end
  
        smc_clock_gate u_entry_gate (
-@@ -290,8 +300,17 @@
+@@ -297,8 +307,17 @@
          end
        end
  
@@ -188,23 +188,23 @@
      end
    endgenerate
  
-@@ -395,6 +414,7 @@
+@@ -403,6 +422,7 @@
+       decode_rb_q <= 1'b0;
        decode_ext6_q <= 1'b0;
-       decode_size_q <= '0;
        decode_group_q <= '0;
 +      decode_late_q <= 1'b0;
      end else begin
        decode_set_q <= head_set;
        decode_eaxc_q <= head_eaxc;
-@@ -411,6 +431,7 @@
-         decode_size_q[g] <= (head_size == 3'(g + 1)) || (g == 0 && (head_size == 3'd0 || head_size > 3'd5));
-       end
+@@ -416,6 +436,7 @@
+       decode_rb_q <= head_rb;
+       decode_ext6_q <= head_ext6;
        decode_group_q <= group_mask;
 +      decode_late_q <= entry_late[0];
      end
    end
  
-@@ -496,8 +517,10 @@
+@@ -487,8 +508,10 @@
    always_ff @(posedge row_clk) begin
      if (reset) begin
        row_bits_q <= '0;
@@ -215,7 +215,7 @@
      end
    end
  
-@@ -542,16 +565,20 @@
+@@ -533,16 +556,20 @@
    assign row_first = row_first_q;
    assign row_last = row_rest_q == 14'd0;
    assign row_age = row_age_q;

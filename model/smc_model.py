@@ -9,6 +9,8 @@ HALF_SLOTS = 2560
 SYMBOLS = 14
 ENTRIES = 8
 PRB_LAST = 272
+# extension 6 group size by rbgSize code, code 0 reserved
+RBG_SIZES = (None, 1, 2, 3, 4, 6, 8, 16)
 ALL_ONES = 0xFFFFFFFF
 
 CPLANE = 2
@@ -252,8 +254,9 @@ def message_structure(beats, aborted):
         chunk = word.to_bytes(8, 'little')
         final = k == len(beats) - 1 and not aborted
         if not final:
+            # found as its word is read, before a section ending in that word arrives, so that section is not left open
             if keep != 0xFF:
-                structure.faults.append((k, k, 'tkeep %02X on a beat that is not the last' % keep))
+                structure.faults.append((k, k - 1, 'tkeep %02X on a beat that is not the last' % keep))
             data += chunk
         elif keep == 0xFF:
             data += chunk
@@ -396,10 +399,10 @@ def _section_structure(data, offset, base, start_symbol, end_word):
                 break
             value = int.from_bytes(data[position + 2:position + 6], 'big')
             code = (value >> 28) & 7
-            if code in (0, 6, 7):
-                own.append((word_of(position + 2), 'rbgSize code %d' % code))
+            if code == 0:
+                own.append((word_of(position + 2), 'rbgSize code 0'))
                 break
-            fields['rbg_size'] = 1 << (code - 1)
+            fields['rbg_size'] = RBG_SIZES[code]
             fields['rbg_mask'] = value & 0x0FFFFFFF
             fields['symbol_mask'] = int.from_bytes(data[position + 6:position + 8], 'big') & 0x3FFF
         elif extension_type == 12:

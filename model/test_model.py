@@ -103,6 +103,48 @@ def test_structure():
     assert cut.faults and cut.eaxc == 0x100 and not cut.sections
 
 
+def test_rbg_sizes():
+    for code, size in ((1, 1), (2, 2), (3, 3), (4, 4), (5, 6), (6, 8), (7, 16)):
+        grouped = model.section(7, 0, 1, extensions=[model.extension6(code, 0b101, 0x3FFF)])
+        message = model.cplane_message(0x100, 0, 0, 0, 0, 0, [grouped])
+        structure = model.message_structure(model.to_beats(message), False)
+        assert not structure.faults, code
+        assert structure.sections[0]['rbg_size'] == size, code
+        assert prbs(structure.sections[0]['rows'][0][1]) == \
+            list(range(7, 7 + size)) + list(range(7 + 2 * size, 7 + 3 * size)), code
+    reserved = model.section(7, 0, 1, extensions=[model.extension6(0, 0b101, 0x3FFF)])
+    structure = model.message_structure(model.to_beats(model.cplane_message(0x100, 0, 0, 0, 0, 0, [reserved])), False)
+    assert [item['faulty'] for item in structure.sections] == [True]
+    assert [fault[2] for fault in structure.faults] == ['rbgSize code 0']
+
+
+def test_keep_fault(folder):
+    first = model.slot_index(70, 0, 0)
+    records = configure(40, 1, [0xF] * 8)
+    records += strobes(320, first, 5, 30)
+
+    # sections end in words 2, 3 and 4, and the fault is in word 3
+    sections = [model.section(0, 10, 1), model.section(20, 10, 1), model.section(40, 10, 1)]
+    message = cplane(first + 2, 0x100, 0, 0, sections)
+    structure = model.message_structure(model.to_beats(message, {3: 0x7F}), False)
+    assert [item['end_word'] for item in structure.sections] == [2, 3, 4]
+    assert [fault[0] for fault in structure.faults] == [3]
+    records.append(('M', 3000, message, {3: 0x7F}))
+
+    # the fault is in word 3, inside a section that ends in word 4
+    grouped = model.section(60, 16, 1, extensions=[model.extension6(6, 0b11, 0x3FFF)])
+    records.append(('M', 3200, cplane(first + 2, 0x101, 0, 0, [model.section(0, 10, 2), grouped]), {3: 0x00}))
+    records.append(('M', 3400, cplane(first + 2, 0x102, 0, 0, [grouped, model.section(0, 10, 1)])))
+    end = 320 + 256 * 30
+    for number, address in enumerate((0x0040, 0x0046, 0x0047, 0x0048)):
+        records.append(('M', end - 300, model.config_message(address, model.READ, 0xA0 + number)))
+    records.append(('E', end))
+    lines = model.expected_lines(stimulus_file(folder, 'keep', records))
+    assert not [line for line in lines if line.startswith('# open')]
+    assert [data for _d, _tag, _status, _address, data in responses(lines)] == \
+        ['00000004', '00000002', '00000000', '00000005']
+
+
 def test_masks_and_counters(folder):
     maps = [1 << entry for entry in range(8)]
     first = model.slot_index(10, 0, 0)
@@ -247,12 +289,14 @@ def main():
         test_encoding()
         test_prb_rule()
         test_structure()
+        test_rbg_sizes()
         test_masks_and_counters(folder)
         test_mac_reset_abort(folder)
         test_strobe_fields(folder)
         test_read_behind_sections(folder)
         test_backpressure(folder)
         test_late_rows(folder)
+        test_keep_fault(folder)
     print('model checks passed')
     return 0
 

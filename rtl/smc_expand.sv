@@ -115,7 +115,7 @@ module smc_expand #(
   logic [11:0]  low_sum [4];
   logic [11:0]  low_bound [5];
   logic [11:0]  end_bound [5];
-  logic [8:0]   group_shift;
+  logic [PRBS-1:0] group_span;
   logic [PRBS-1:0] group_mask;
   logic [3:0]   first_symbol;
   logic [13:0]  rest_rows;
@@ -127,10 +127,9 @@ module smc_expand #(
   logic [3:0]   decode_age_q;
   logic [11:0]  decode_low_q [5];
   logic [11:0]  decode_end_q [5];
-  logic [3:0]   decode_start_q;
+  logic         decode_start_q;
   logic         decode_rb_q;
   logic         decode_ext6_q;
-  logic [4:0]   decode_size_q;
   logic [PRBS-1:0] decode_group_q;
   logic         decode_free;
 
@@ -144,9 +143,7 @@ module smc_expand #(
   logic [BLOCKS-1:0] end_equal [5];
   logic [15:0]  low_reached [5];
   logic [15:0]  end_reached [5];
-  logic [4:0]   group_behind [16];
   logic [BITS-1:0] in_range;
-  logic [BITS-1:0] in_group;
   logic [BITS-1:0] section_bits;
   logic [3:0]   next_symbol;
   logic         row_valid_q;
@@ -159,6 +156,16 @@ module smc_expand #(
   logic [BITS-1:0] row_bits_q;
 
   logic         unit_enable;
+
+  // rbgSize codes 1 to 7, from the O-RAN table
+  function automatic int group_prbs(input int code);
+    case (code)
+      5: group_prbs = 6;
+      6: group_prbs = 8;
+      7: group_prbs = 16;
+      default: group_prbs = code;
+    endcase
+  endfunction
 
   function automatic logic [11:0] compress_sum(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
     compress_sum = a ^ b ^ c;
@@ -357,17 +364,19 @@ module smc_expand #(
   assign low_bound[3] = head_pad[2] ? 12'hfff : low_sum[2];
   assign low_bound[4] = head_pad[3] ? 12'hfff : low_sum[3];
 
+  // extension 6 groups, laid out from startPrbc and then moved to it
   always_comb begin
-    case (head_size)
-      3'd2: group_shift = {1'b0, head_start[8:1]};
-      3'd3: group_shift = {2'd0, head_start[8:2]};
-      3'd4: group_shift = {3'd0, head_start[8:3]};
-      3'd5: group_shift = {4'd0, head_start[8:4]};
-      default: group_shift = head_start;
-    endcase
+    for (int q = 0; q < PRBS; q++) begin
+      group_span[q] = 1'b0;
+      for (int code = 1; code < 8; code++) begin
+        if (q / group_prbs(code) < 28) begin
+          group_span[q] = group_span[q] | ((head_size == 3'(code)) & head_rbg[q / group_prbs(code)]);
+        end
+      end
+    end
   end
 
-  assign group_mask = {{(PRBS - 28){1'b0}}, head_rbg} << group_shift;
+  assign group_mask = group_span << head_start;
 
   always_comb begin
     first_symbol = 4'd0;
@@ -393,7 +402,6 @@ module smc_expand #(
       decode_start_q <= '0;
       decode_rb_q <= 1'b0;
       decode_ext6_q <= 1'b0;
-      decode_size_q <= '0;
       decode_group_q <= '0;
     end else begin
       decode_set_q <= head_set;
@@ -404,12 +412,9 @@ module smc_expand #(
         decode_low_q[k] <= low_bound[k];
         decode_end_q[k] <= end_bound[k];
       end
-      decode_start_q <= head_start[3:0];
+      decode_start_q <= head_start[0];
       decode_rb_q <= head_rb;
       decode_ext6_q <= head_ext6;
-      for (int g = 0; g < 5; g++) begin
-        decode_size_q[g] <= (head_size == 3'(g + 1)) || (g == 0 && (head_size == 3'd0 || head_size > 3'd5));
-      end
       decode_group_q <= group_mask;
     end
   end
@@ -450,12 +455,6 @@ module smc_expand #(
         end_reached[k][offset] = 4'(offset) >= decode_end_q[k][3:0];
       end
     end
-    for (int offset = 0; offset < 16; offset++) begin
-      group_behind[offset] = '0;
-      for (int g = 1; g < 5; g++) begin
-        group_behind[offset][g] = (offset % (1 << g)) < (32'(decode_start_q) % (1 << g));
-      end
-    end
   end
 
   always_comb begin
@@ -466,17 +465,9 @@ module smc_expand #(
                     | ((low_above[k][p / 16] | (low_equal[k][p / 16] & low_reached[k][p % 16]))
                        & ~(end_above[k][p / 16] | (end_equal[k][p / 16] & end_reached[k][p % 16])));
       end
-      in_group[p] = decode_size_q[0] & decode_group_q[p];
-      for (int g = 1; g < 5; g++) begin
-        if (group_behind[p % 16][g]) begin
-          in_group[p] = in_group[p] | (decode_size_q[g] & ((p >> g) > 0 ? decode_group_q[(p >> g) - 1] : 1'b0));
-        end else begin
-          in_group[p] = in_group[p] | (decode_size_q[g] & decode_group_q[p >> g]);
-        end
-      end
       section_bits[p] = in_range[p]
-                      & (~decode_rb_q | (p[0] == decode_start_q[0]))
-                      & (~decode_ext6_q | in_group[p]);
+                      & (~decode_rb_q | (p[0] == decode_start_q))
+                      & (~decode_ext6_q | decode_group_q[p]);
     end
   end
 

@@ -30,7 +30,6 @@ module smc_ing_write (
   logic       keep_bad;
   logic       in_message_q;
   logic       discard_q;
-  logic       bad_q;
   logic       flush_seen_q;
   logic       flush_ack_q;
   logic [7:0] write_pointer_q;
@@ -80,12 +79,10 @@ module smc_ing_write (
   assign write_clear = flush_seen_q;
 
   always_comb begin
-    if (abort) begin
+    if (abort | keep_bad) begin
       write_flag = 2'b11;
     end else if (~ing_tlast) begin
       write_flag = 2'b00;
-    end else if (bad_q | keep_bad) begin
-      write_flag = 2'b11;
     end else if (keep_half) begin
       write_flag = 2'b10;
     end else begin
@@ -94,19 +91,18 @@ module smc_ing_write (
   end
 
   // message state
+  // A keep fault ends the message in the fifo at its own word, so the parser finds the fault there,
+  // and the rest of the message is discarded up to its last beat.
   always_ff @(posedge mac_clk) begin
     if (mac_reset_q) begin
       in_message_q <= 1'b0;
       discard_q <= 1'b0;
-      bad_q <= 1'b0;
     end else if (flush_seen_q) begin
       in_message_q <= 1'b0;
       discard_q <= discard_q | in_message_q;
-      bad_q <= 1'b0;
     end else if (beat) begin
-      in_message_q <= ~discard_q & ~ing_tlast;
-      discard_q <= discard_q & ~ing_tlast;
-      bad_q <= ~discard_q & ~ing_tlast & (bad_q | keep_bad);
+      in_message_q <= ~discard_q & ~ing_tlast & ~keep_bad;
+      discard_q <= (discard_q | keep_bad) & ~ing_tlast;
     end
   end
 

@@ -335,8 +335,7 @@ module smc_parse (
     assign type_ranges[u] = unit_value[u][30:24] == 7'd12;
     assign kind_field[u] = type_rbg[u] ? KIND_RBG : (type_ranges[u] ? KIND_RANGES : KIND_OTHER);
     assign extension_shape_bad[u] = (unit_value[u][23:16] == 8'd0)
-                                    | (type_rbg[u] & (~length_two[u] | (unit_value[u][14:12] == 3'd0)
-                                                      | (unit_value[u][14:12] > 3'd5)))
+                                    | (type_rbg[u] & (~length_two[u] | (unit_value[u][14:12] == 3'd0)))
                                     | (type_ranges[u] & ~length_two[u] & (unit_value[u][23:16] != 8'd3));
   end
 

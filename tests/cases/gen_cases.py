@@ -761,18 +761,22 @@ def run_formats():
                                     section(50, 11, 14, section_type=3, frequency_offset=0xFEDCBA)],
                   'type 3, 154 conflicts', section_type=3, time_offset=0x1234, cp_length=0x0120)
     sender.cplane(ids[2], slot, 0, [section(8, 64, 14, extensions=[extension6(3, 0xA5, 0x00FF)])],
-                  'extension 6, groups of 4 PRBs, symbols 0 to 7')
+                  'extension 6, groups of 3 PRBs, symbols 0 to 7')
     sender.cplane(ids[2], slot, 0, [plain(0, 30, 1)])
-    sender.cplane(ids[2], slot, 10, [section(100, 0, 2, extensions=[extension6(5, (1 << 27) | (1 << 5) | 1, 0x3FFF)])],
+    sender.cplane(ids[2], slot, 10, [section(100, 0, 2, extensions=[extension6(7, (1 << 27) | (1 << 5) | 1, 0x3FFF)])],
                   'extension 6, groups of 16 PRBs, group 27 beyond the carrier')
     sender.cplane(ids[2], slot, 10, [plain(110, 80, 1)])
     sender.cplane(ids[2], slot, 12, [section(0, 0, 1, extensions=[extension6(1, 0x0FFFFFFF, 0x3FFF)])],
                   'extension 6, single PRB groups, nothing beyond group 27')
     sender.cplane(ids[2], slot, 12, [plain(20, 40, 1)])
     sender.cplane(ids[2], slot, 13, [section(1, 20, 1, extensions=[extension6(2, 0b101, 0x3FFF)]),
-                                     section(0, 40, 1, extensions=[extension6(4, 0b10, 0x3FFF)])],
+                                     section(0, 40, 1, extensions=[extension6(6, 0b10, 0x3FFF)])],
                   'extension 6, groups of 2 and 8 PRBs')
     sender.cplane(ids[2], slot, 13, [plain(0, 10, 1)])
+    sender.cplane(ids[3], slot, 1, [section(7, 0, 1, extensions=[extension6(4, 0b1001011, 0x3FFF)]),
+                                    section(100, 90, 1, extensions=[extension6(5, 0b10110, 0x3FFF)])],
+                  'extension 6, groups of 4 and 6 PRBs')
+    sender.cplane(ids[3], slot, 1, [plain(0, 200, 1)])
     sender.cplane(ids[3], slot, 4, [section(100, 10, 6, extensions=[extension12(0x0150, [(5, 10), (0, 3), (20, 0)])])],
                   'extension 12 with three pairs and padding, symbols 4, 6 and 8')
     sender.cplane(ids[3], slot, 6, [plain(105, 21, 1)])
@@ -847,8 +851,6 @@ def run_formats():
     faults = [
         ('extension 6 with extLen 3', [raw_extension(6, 3, bytes([0x30, 0, 0, 1, 0x3F, 0xFF]))]),
         ('rbgSize code 0', [extension6(0, 1, 0x3FFF)]),
-        ('rbgSize code 6', [extension6(6, 1, 0x3FFF)]),
-        ('rbgSize code 7', [extension6(7, 1, 0x3FFF)]),
         ('extension 12 with extLen 1', [raw_extension(12, 1, bytes([0x3F, 0xFF]))]),
         ('extension 12 with extLen 4', [extension12(0x3FFF, [(0, 1)], extension_length=4)]),
         ('extensions 6 and 12 together', [extension6(1, 1, 0x3FFF), extension12(0x3FFF, [(0, 1)])]),
@@ -859,6 +861,11 @@ def run_formats():
         sender.cplane(ids[2 + symbol % 4], slot, 4 + symbol, [good, section(30, 8, 1, extensions=extensions)], text)
     sender.cplane(ids[3], slot, 5, [good, section(40, 8, 1, extensions=[extension6(1, 1, 0x3FFF)])],
                   'tkeep 0F on the fourth of five beats', keeps={3: 0x0F})
+    sender.cplane(0x2007, slot, 11, [good, plain(20, 8, 1), plain(40, 8, 1)],
+                  'tkeep 00 on the second of five beats, so no section arrives', keeps={1: 0x00})
+    sender.cplane(0x2007, slot, 12, [good, section(20, 8, 1, extensions=[extension6(1, 1, 0x3FFF)]), plain(60, 8, 1),
+                                     plain(80, 8, 1)],
+                  'tkeep 7F on the fourth of seven beats, so only the first section arrives', keeps={3: 0x7F})
     sender.cplane(ids[4], slot, 6, [good, bytes(4)], 'message ends inside the second section')
     sender.cplane(ids[4], slot, 7, [section(0, 8, 1, ef=1), bytes([6, 2, 0, 0])], 'message ends inside an extension')
     sender.cplane(ids[5], slot, 8, [good, bytes(4)], 'payload size too large, and a section cut short',
