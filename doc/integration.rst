@@ -83,13 +83,13 @@ which they source from the sign-off command's SDC helper. A tool that reads them
 Timing the netlist in shift mode
 --------------------------------
 
-In the kit's Liberty the clock gate cells' CLK to GCLK falling arc has the condition ``(ENA) + (!ENA * SE)``. The
-shift constraints hold ``scan_en``, the test enable of every gate, at 1, and OpenSTA then passes no clock edge through
-the gates: on release 1.1's route 6 views 5,536 of the 5,634 register clock pins had no clock arrival, and the worst
-shift setup read +849.0 ps over the 98 that were timed, with sign-off's worst path left out (hand-off read-back 1). A
-chip that times the block's netlist in shift mode with the kit's Liberty must drop that condition from the GCLK timing
-arcs of the ``ICG*`` cells, as ``flow/icg_clock_arc.awk`` does for the read-back, or check that a clock reaches every
-register. The functional mode is not affected, and neither are the timing models, which are written in it.
+The shift constraints leave ``scan_en`` free and time it from its input delay, so OpenSTA passes the clock through
+the clock gates and every register behind them is timed in shift mode. In the kit's Liberty the clock gate cells'
+CLK to GCLK falling arc has the condition ``(ENA) + (!ENA * SE)``, which OpenSTA evaluates as false once the test
+enable is held at 1 by case analysis. A chip whose own shift constraints hold ``scan_en`` at 1 leaves the registers
+behind the gates without a clock arrival, and must then drop that condition from the GCLK timing arcs of the
+``ICG*`` cells or check that a clock reaches every register. The functional mode is not affected, and neither are
+the timing models, which are written in it.
 
 Four instances per chip
 -----------------------
@@ -375,9 +375,11 @@ driving the SE pins of at most 36 fF within 15 um, and the clock gates' SE pins 
 on route 7 is 170.6 ps at SS, 132.5 ps at TT and 117.0 ps at FF (``make scan-hold``), against release 1.1's 295.8 ps
 at FF. The shift mode times it from its input delay.
 
-In shift, ``scan_en`` is held high and both resets are held high (released), and the tester clocks ``core_clk``
-and ``mac_clk`` at 100 MHz. The shift mode's constraints time that. Capture cycles, with ``scan_en`` low, fall
-under the functional mode. The chains hold at most 355 flops against the limit of 600, which leaves room for the
+In shift, the tester holds ``scan_en`` high and both resets high (released), and clocks ``core_clk`` and
+``mac_clk`` at 100 MHz. The shift mode's constraints time the chains at that clock, and ``scan_en`` from its input
+delay of 0 to 3 ns through the scan enable tree to every SE pin and clock gate test enable, so the capture paths
+are timed at the shift clock as well. Capture cycles at speed, with ``scan_en`` low, fall under the functional
+mode. The chains hold at most 355 flops against the limit of 600, which leaves room for the
 flops of revision B. The chip may concatenate the chains of its four instances or bring them out separately
 (64 chains).
 

@@ -306,18 +306,21 @@ Floorplan
 ---------
 
 The die is derived from the first synthesized netlist at 54% utilization, cells and SRAMs over the core, with an
-aspect ratio of 1.6 to 1. The estimate is 48,000 cells of about 0.13 um2 (6,240 um2) and eleven SRAMs of 8.36 by
-33.6 um (3,090 um2), so 17,300 um2 of core, about 166 by 104 um. The first synthesized netlist at five lanes holds
-40,581 cells and 7,929.5 um2 of cells and SRAMs by their LEF sizes, so the core is 153.2 by 95.9 um and the die
-155.4 by 98.0 um (runs/synth_lanes.rst, runs/place_4.rst). Scan, the tree and repair then add 15 to 25% of cell
+aspect ratio of 1.6 to 1 on the die. The estimate is 48,000 cells of about 0.13 um2 (6,240 um2) and eleven SRAMs of
+8.36 by 33.6 um (3,090 um2), so 17,300 um2 of core, about 166 by 104 um. The first synthesized netlist at five lanes
+holds 40,581 cells and 7,929.5 um2 of cells and SRAMs by their LEF sizes (runs/synth_lanes.rst, runs/place_4.rst),
+so the core needs 14,684 um2. With four rows (1.08 um) of margin all round and both edges on the site grid, the die
+is 156.222 by 97.470 um (1.603 to 1, 15,227.0 um2) and the core 154.062 by 95.310 um. The die is fixed at RTL
+freeze: ``flow/floorplan.tcl`` derives it from the frozen netlist's area (``SMC_FROZEN_AREA``), so later RTL
+changes keep the outline and change only the utilization. Scan, the tree and repair then add 15 to 25% of cell
 area, and the halos and the free area for the late change come out of what remains.
 
 Data flows west to east. The FIFO SRAM stands at the west edge at mid-height with its pins facing east, the MAC
 side writer and the core side reader just east of it, and then the parser and expander. The lanes take the middle of
 the die as five columns. Each lane has its set-0 SRAM flush with the north edge, turned R180, and its set-1 SRAM
 flush with the south edge, mirrored MY, so both face east into the lane's logic column with their clock and address
-pins toward the band between the SRAM rows. With a core 95.9 um high, SRAMs 33.6 um tall and 2 um halos, the
-band is about 24.6 um high and carries the 320-bit row bus east. The builder, registers and status port lie along the east edge. The issue
+pins toward the band between the SRAM rows. With a core 95.3 um high, SRAMs 33.6 um tall and 2 um halos, the
+band is about 24.1 um high and carries the 320-bit row bus east. The builder, registers and status port lie along the east edge. The issue
 control keeps 25% free area for the late change.
 
 Ports follow the data: ``ing_`` and the MAC clock and reset on the west edge, ``tim_`` on the south, ``mask_`` and

@@ -31,11 +31,13 @@ if {[$block getDbUnitsPerMicron] != 1000} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {$netlist_area / $core_area}]
-verdict utilization [expr {abs($utilization - 0.54) <= 0.005}] [format "%.4f of %.0f um2 core, target 0.54" \
+set utilization [expr {$::env(SMC_FROZEN_AREA) / $core_area}]
+verdict utilization [expr {abs($utilization - 0.54) <= 0.005}] [format "%.4f of %.0f um2 core by the frozen netlist, target 0.54" \
   $utilization $core_area]
-verdict aspect [expr {abs(double([$core dx]) / [$core dy] - 1.6) <= 0.01}] [format "%.3f, target 1.6" \
-  [expr {double([$core dx]) / [$core dy]}]]
+puts [format "netlist now: %.1f um2 of cells and SRAMs, %.4f of the core" $netlist_area \
+  [expr {$netlist_area / $core_area}]]
+verdict aspect [expr {abs(double([$die dx]) / [$die dy] - 1.6) <= 0.01}] [format "%.4f of a %.3f x %.3f um die, target 1.6" \
+  [expr {double([$die dx]) / [$die dy]}] [microns [$die dx]] [microns [$die dy]]]
 
 # macros: place, orientation, pin side, grid and tracks
 set grid [[$db getTech] getManufacturingGrid]

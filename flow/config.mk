@@ -17,6 +17,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(SMC_ROOT)/flow/floorplan.tcl
+export SMC_FROZEN_AREA = 7929.5
 export SMC_UTILIZATION = 0.54
 export SMC_ASPECT = 1.6
 export MACRO_PLACEMENT_TCL = $(SMC_ROOT)/flow/macros.tcl

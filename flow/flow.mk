@@ -78,8 +78,9 @@ flow-check: $(FLOW_RESULTS)/3_place.odb
 
 floorplan-check: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_WORK) && SMC_ROOT=$(CURDIR) SMC_ODB=$< SMC_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+	  SMC_FROZEN_AREA=$(call backend_orfs_value,SMC_FROZEN_AREA) \
 	  openroad -no_init -exit $(CURDIR)/flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
-	  status=$$?; grep "^check" $(FLOW_LOGS)/check_floorplan.log; \
+	  status=$$?; grep -E "^(check|netlist now)" $(FLOW_LOGS)/check_floorplan.log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(FLOW_LOGS)/check_floorplan.log; exit 1; fi
 
 flow-ci: flow-check floorplan-check

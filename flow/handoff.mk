@@ -126,32 +126,9 @@ $(HANDOFF_LOGS)/check_views.txt: $(HANDOFF_DIR)/smc.lef $(HANDOFF_CORNERS:%=$(HA
 HANDOFF_LEFS = SMC_TECH_LEF=$(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   SMC_CELL_LEFS="$(call backend_orfs_value,SC_LEF) $(call backend_orfs_value,ADDITIONAL_LEFS)"
 
-# The read-back's slow Liberty: the kit's, with each clock gate's CLK to GCLK arc condition dropped from the
-# sequential files (flow/icg_clock_arc.awk says why), so that shift mode times the registers behind the gates.
-# Each sequential file must hold clock gate cells and change one arc for each.
-HANDOFF_READBACK_LIB_DIR = $(HANDOFF_LOGS)/liberty
-HANDOFF_READBACK_SEQ = $(foreach lib,$(HANDOFF_LIBS_ss),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
-HANDOFF_READBACK_LIBS = $(foreach lib,$(HANDOFF_LIBS_ss),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_READBACK_LIB_DIR)/$(notdir $(lib:.gz=)),$(lib)))
-
-$(HANDOFF_READBACK_LIB_DIR)/done: flow/icg_clock_arc.awk
-	@[ -n "$(HANDOFF_READBACK_SEQ)" ] || { echo "handoff: no sequential Liberty among the slow files"; exit 1; }
-	rm -rf $(HANDOFF_READBACK_LIB_DIR) && mkdir -p $(HANDOFF_READBACK_LIB_DIR)
-	for lib in $(HANDOFF_READBACK_SEQ); do \
-	  out=$(HANDOFF_READBACK_LIB_DIR)/$$(basename $${lib%.gz}); \
-	  case $$lib in *.gz) gzip -dc $$lib > $$out.kit;; *) cp $$lib $$out.kit;; esac || exit 1; \
-	  gates=$$(grep -c '^ *cell (ICG' $$out.kit); \
-	  changed=$$(awk -f flow/icg_clock_arc.awk $$out.kit 2>&1 > $$out) || { echo "handoff: awk failed on $$lib"; exit 1; }; \
-	  rm $$out.kit; \
-	  [ "$$gates" -gt 0 ] && [ "$$changed" = "$$gates" ] || \
-	    { echo "handoff: $$lib: $$changed clock gate arcs changed for $$gates clock gate cells"; exit 1; }; \
-	  echo "$$(basename $$lib): $$changed clock gate arcs changed"; \
-	done
-	touch $@
-
-$(HANDOFF_LOGS)/netlist_%.txt: $(HANDOFF_DIR)/smc.v $(HANDOFF_DIR)/smc.spef $(HANDOFF_DIR)/smc_%.sdc flow/check_handoff.tcl \
-    $(HANDOFF_READBACK_LIB_DIR)/done
+$(HANDOFF_LOGS)/netlist_%.txt: $(HANDOFF_DIR)/smc.v $(HANDOFF_DIR)/smc.spef $(HANDOFF_DIR)/smc_%.sdc flow/check_handoff.tcl
 	$(call handoff_step,netlist_$*,$(call handoff_openroad,check_handoff.tcl,SMC_HANDOFF_STEP=netlist SMC_MODE=$* SMC_CORNER=ss \
-	  SMC_LIBS="$(HANDOFF_READBACK_LIBS)" $(HANDOFF_LEFS)))
+	  SMC_LIBS="$(HANDOFF_LIBS_ss)" $(HANDOFF_LEFS)))
 	grep '^handoff:' $(HANDOFF_LOGS)/netlist_$*.log | tee $@
 
 $(HANDOFF_LOGS)/power_netlist.txt: $(HANDOFF_DIR)/smc_pg.v flow/check_handoff.tcl

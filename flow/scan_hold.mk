@@ -49,39 +49,18 @@ scan-hold: $(SCAN_HOLD_POWER_WORKLOAD)
 	  --report $(SCAN_HOLD_DIR)/report.rst --figures $(SCAN_HOLD_DIR)/figures.txt
 
 # Setup and hold of one stage's database in both modes at SS, TT and FF (flow/stage_check.tcl), one session each,
-# by the placement estimate unless STAGE_SPEF is given. The sequential Liberty of every corner is copied with each
-# clock gate's CLK to GCLK arc condition dropped (flow/icg_clock_arc.awk), so that the shift mode times every
-# register; each copy must change one arc for each clock gate cell.
+# by the placement estimate unless STAGE_SPEF is given.
 STAGE_ODB ?= $(BACKEND_DIR)/4_cts.odb
 STAGE_SPEF ?=
 STAGE_NAME ?= $(basename $(notdir $(STAGE_ODB)))
 STAGE_DIR ?= build/stage-check/$(notdir $(BACKEND_DIR))-$(STAGE_NAME)
-STAGE_LIB_DIR = build/stage-check/liberty
-stage_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(abspath $(STAGE_LIB_DIR))/$(notdir $(lib:.gz=)),$(lib)))
-
-$(STAGE_LIB_DIR)/done: flow/icg_clock_arc.awk
-	rm -rf $(STAGE_LIB_DIR) && mkdir -p $(STAGE_LIB_DIR)
-	for lib in $(BACKEND_SLOW_LIBS) $(BACKEND_FAST_LIBS) $(POWER_LIBS); do \
-	  case $$lib in *_SEQ_*) ;; *) continue;; esac; \
-	  out=$(STAGE_LIB_DIR)/$$(basename $${lib%.gz}); \
-	  case $$lib in *.gz) gzip -dc $$lib > $$out.kit;; *) cp $$lib $$out.kit;; esac || exit 1; \
-	  gates=$$(grep -c '^ *cell (ICG' $$out.kit); \
-	  changed=$$(awk -f flow/icg_clock_arc.awk $$out.kit 2>&1 > $$out) || { echo "stage-check: awk failed on $$lib"; exit 1; }; \
-	  rm $$out.kit; \
-	  [ "$$gates" -gt 0 ] && [ "$$changed" = "$$gates" ] || \
-	    { echo "stage-check: $$lib: $$changed clock gate arcs changed for $$gates clock gate cells"; exit 1; }; \
-	done
-	[ $$(ls $(STAGE_LIB_DIR)/*_SEQ_*.lib | wc -l) -eq 9 ] || { echo "stage-check: not nine sequential files"; exit 1; }
-	touch $@
-
 .PHONY: stage-check
 
-stage-check: $(STAGE_LIB_DIR)/done
+stage-check:
 	mkdir -p $(STAGE_DIR)
 	status=0; pids=; \
 	for corner in SS TT FF; do \
-	  case $$corner in SS) libs="$(call stage_libs,$(BACKEND_SLOW_LIBS))";; FF) libs="$(call stage_libs,$(BACKEND_FAST_LIBS))";; \
-	    *) libs="$(call stage_libs,$(POWER_LIBS))";; esac; \
+	  case $$corner in SS) libs="$(BACKEND_SLOW_LIBS)";; FF) libs="$(BACKEND_FAST_LIBS)";; *) libs="$(POWER_LIBS)";; esac; \
 	  for mode in func shift; do \
 	    env SMC_PLATFORM=$(BACKEND_PLATFORM) SMC_ODB=$(STAGE_ODB) SMC_SPEF=$(STAGE_SPEF) SMC_LIBS="$$libs" \
 	      SMC_SDC=sdc/smc_$$mode.sdc SMC_MODE=$$mode SMC_CORNER=$$corner SMC_STAGE=$(STAGE_NAME) \

@@ -1,7 +1,5 @@
 # Setup and hold of one stage's database in one mode at one corner, in a session of its own, by the placement
-# estimate or by a SPEF. The shift mode holds scan_en at 1, where the kit's clock gate Liberty passes no clock
-# edge (flow/icg_clock_arc.awk), so SMC_LIBS must hold the sequential files with that arc's condition dropped; a
-# register clock pin without a clock arrival fails the session, as does a missing file.
+# estimate or by a SPEF. A register clock pin without a clock arrival fails the session, as does a missing file.
 source $::env(SMC_PLATFORM)/liberty_suppressions.tcl
 suppress_message STA 1010
 

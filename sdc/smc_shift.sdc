@@ -4,8 +4,8 @@ create_clock -name mac_clk -period 10000 [get_ports mac_clk]
 set_clock_uncertainty -setup 75 [get_clocks {core_clk mac_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk mac_clk}]
 
-# the scan enable is held high in shift, so every flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its input delay times the scan enable tree to every SE pin and to the clock
+# gates' test enables, and the capture paths are timed at the shift clock as well
 
 # the tester holds both resets released while it shifts, as the scan protocol requires
 set_case_analysis 1 [get_ports {core_rst_n mac_rst_n}]
