@@ -35,7 +35,7 @@ Ports
      - in
      - 1
      -
-     - MAC clock, 390.625 MHz, asynchronous to ``core_clk``.
+     - MAC clock, 390.625 MHz at most, asynchronous to ``core_clk``.
    * - ``mac_rst_n``
      - in
      - 1
@@ -162,9 +162,9 @@ frame and 256 frames. The slot index of a message or strobe is
 Slot indices are compared modulo 5120. For two indices a and b, the distance d = (b - a) mod 5120. b is after a when
 d is between 1 and 2559, and b is a itself or before it otherwise.
 
-Slot index n is held in slot set n mod 2. A strobe is the successor of the previous strobe when its symbol number is
-the previous one plus 1, or when the previous symbol was 13 and it starts symbol 0 of the next slot index. A strobe
-with a slot number above 1, a subframe above 9 or a symbol above 13 is never a successor.
+Slot index n is held in slot set n mod 2. A strobe is the successor of the previous strobe when it starts symbol s + 1
+of the same slot index, where s is the previous strobe's symbol, or, after symbol 13, symbol 0 of the next slot
+index. A strobe with a slot number above 1, a subframe above 9 or a symbol above 13 is never a successor.
 
 Ingress stream
 --------------
@@ -192,7 +192,8 @@ eCPRI common header
        counted in ``MSG_OTHER``.
    * - 2 to 3
      - payload size
-     - Bytes after byte 3. It must equal the message length less 4, else the message is malformed.
+     - Bytes after byte 3. It must equal the message length less 4, else the message is malformed. It is checked
+       at the message's last word.
 
 C-plane messages
 ~~~~~~~~~~~~~~~~
@@ -286,6 +287,7 @@ PRB rule
 ~~~~~~~~
 
 A section sets PRB p (0 to 272) in the rows of its symbols when p lies in one of its ranges and passes its filters.
+With LANES = 4, PRBs 256 to 272 are accepted and not stored.
 
 * The first range is startPrbc to startPrbc + numPrbc - 1, or to 272 when numPrbc is 0. PRBs above 272 are ignored.
 * With rb = 1, only PRBs at an even distance from startPrbc are set, in every range.
@@ -307,8 +309,8 @@ A fault found after the message has been counted adds nothing.
 A section's fields are complete once its last byte, including its extensions, is read. Its arrival is the core cycle
 in which the FIFO word holding that last byte is read. A fault found later in the same message, such as a payload
 size or section count mismatch, does not withdraw sections that arrived before it. The message then counts once in
-``MSG_MALFORMED`` and its remaining sections are dropped. A wrong ``ing_tkeep`` on a beat before the last is found
-when the word of that beat is read, ahead of any section that ends in that word, so such a section is dropped too.
+``MSG_MALFORMED`` and its remaining sections are dropped. A section that ends in the word in which a fault is found
+is dropped. A wrong ``ing_tkeep`` on a beat before the last is found in the word of that beat.
 
 Sequence check
 ~~~~~~~~~~~~~~
@@ -317,7 +319,8 @@ Each eAxC table entry keeps the sequence ID of its last C-plane message. A C-pla
 sequence ID that is not the previous one plus 1 (modulo 256) counts one in that entry's ``SEQ_GAPS`` counter. The
 first message of an entry after a core reset, or after the entry is written, sets the reference and counts nothing.
 When two valid entries hold the same ID, the lower entry is used.
-The check is made on the header, before the message is judged malformed, uplink or of another section type.
+The check is made on the header, before the message is judged malformed, uplink or of another section type. A
+message with a wrong revision or C bit is not checked.
 
 Configuration message
 ~~~~~~~~~~~~~~~~~~~~~
@@ -580,10 +583,12 @@ The block runs while ENABLE is 1 and the strobes follow each other. It stops on 
 * a strobe that is not the successor of the previous strobe, which also counts in ``STROBE_JUMPS``.
 
 A restart follows at the first strobe seen while ENABLE is 1 and the block is stopped, including the strobe of a
-jump itself. At a restart, slot tracking starts from the strobe's slot index and symbol, the two activity tables
+jump itself. A strobe with a slot number above 1, a subframe above 9 or a symbol above 13 restarts the block like any
+other, with the slot index of the formula. At a restart, slot tracking starts from the strobe's slot index and symbol, the two activity tables
 are marked not live, and both slot sets are cleared by 112 writes each (CLEARING is 1 meanwhile). The last slot
 handed off is taken as the slot whose hand-off strobe is the latest at or before the restart strobe. Masks are all
-ones until the first live slot's symbols.
+ones until the first live slot's symbols. ENABLE written 0 ends a clear in progress, and CLEARING with it. The next
+restart clears both sets again.
 
 Late change provisions
 ----------------------
@@ -606,8 +611,9 @@ The ingress FIFO is flushed: the core side raises a flush request to the MAC sid
 MAC clock edge, clears its write pointer and acknowledges. Neither side uses the other's pointer until the handshake
 has completed. ``ing_tready`` falls within 5 MAC cycles after ``core_rst_n`` falls, stays low while
 ``core_rst_n`` is low, and rises again only after the flush has completed, within 40 core cycles after
-``core_rst_n`` rises. Every message in the FIFO is lost uncounted, since the counters were reset too. A strobe
-while ``core_rst_n`` is low, or within 8 core cycles after it rises, may be ignored and release no mask.
+``core_rst_n`` rises with ``mac_clk`` at 390.625 MHz. Every message in the FIFO is lost uncounted, since the
+counters were reset too. A strobe while ``core_rst_n`` is low, or within 8 core cycles after it rises, may be ignored
+and release no mask.
 
 If the MAC side was in the middle of a message when the flush was requested, it keeps accepting beats of that
 message after the flush and discards them up to and including its ``ing_tlast``, so the remainder is never parsed as
@@ -623,7 +629,7 @@ The MAC reset is synchronized to ``mac_clk`` before it acts, so ``ing_tready`` f
 three MAC cycles after ``mac_rst_n`` falls, and the MAC side logic is reset one cycle later. Beats accepted before
 ``ing_tready`` falls belong to the message in progress. If a message was in progress, the MAC side ends it with one
 added FIFO word that carries an abort flag. The parser drops the message without decoding that word and counts it
-in ``MSG_MALFORMED``. Sections of that message that arrived before the abort stay accepted. Complete messages in
+in ``MSG_MALFORMED``, unless the message has already been counted. Sections of that message that arrived before the abort stay accepted. Complete messages in
 the FIFO are kept and parsed normally. One FIFO entry is reserved for the abort word. ``ing_tready`` rises again
 within 4 MAC cycles after ``mac_rst_n`` rises, and a beat offered in the first cycle in which it is high is accepted
 as the first beat of a new message.
