@@ -9,15 +9,60 @@ module smc_gate_rules (
   // simulates a flattened netlist in which only cell instances and ports keep the design's names. The sign-off gate
   // simulation writes every cell as logic and so carries none of them, and make gate-check runs them on a netlist.
 
-  // A gate on the core clock, behind other gates or not, sees its clock pin rise only with core_clk, so a rise that
-  // finds core_clk low marks a gate on the MAC clock.
+  // The clock pin follows core_clk or mac_clk through cells without delay, so every edge of it comes in the time step
+  // of a like edge of its block clock, and an edge that comes with neither is a fault. The gate's side is set by the
+  // first edge of the pin that comes with a like edge of one block clock only. Until then the pin is held to what
+  // either side allows, which lasts past the first edge only when both clocks rise in that time step. The pin changes
+  // after its block clock, so the clock's new level is already seen at the pin's edge, but its record below may be
+  // made later in that time step.
+  realtime core_rose = -1.0;
+  realtime core_fell = -1.0;
+  realtime mac_rose = -1.0;
+  realtime mac_fell = -1.0;
+
+  always @(posedge smc.core_clk) begin
+    core_rose = $realtime;
+  end
+
+  always @(negedge smc.core_clk) begin
+    core_fell = $realtime;
+  end
+
+  always @(posedge smc.mac_clk) begin
+    mac_rose = $realtime;
+  end
+
+  always @(negedge smc.mac_clk) begin
+    mac_fell = $realtime;
+  end
+
+  function automatic bit like_edge(input logic block_clock, input realtime rose, input realtime fell, input logic pin);
+    return block_clock === pin && (pin ? rose == $realtime || rose <= fell : fell == $realtime || fell <= rose);
+  endfunction
+
+  bit core_side = 1'b0;
   bit mac_side = 1'b0;
+  bit stray_edge = 1'b0;
+  bit with_core;
+  bit with_mac;
   int clock_rises = 0;
 
   always @(posedge clock) begin
     clock_rises <= clock_rises + 1;
-    if (!smc.core_clk) begin
-      mac_side <= 1'b1;
+  end
+
+  // an edge at time 0 can be a simulator's start value, not a clock edge
+  always @(posedge clock or negedge clock) begin
+    with_core = like_edge(smc.core_clk, core_rose, core_fell, clock);
+    with_mac = like_edge(smc.mac_clk, mac_rose, mac_fell, clock);
+    if ($realtime > 0.0) begin
+      if (core_side ? !with_core : mac_side ? !with_mac : !with_core && !with_mac) begin
+        stray_edge <= 1'b1;
+      end
+      if (!core_side && !mac_side) begin
+        core_side <= with_core && !with_mac;
+        mac_side <= with_mac && !with_core;
+      end
     end
   end
 
@@ -27,7 +72,8 @@ module smc_gate_rules (
   wire core_clk = smc.core_clk;
   wire mac_clk = smc.mac_clk;
 
-  let from_block_clock = mac_side ? clock == mac_clk : !clock || core_clk;
+  let from_block_clock = !stray_edge && (core_side ? !clock || core_clk : mac_side ? clock == mac_clk :
+    !clock || core_clk || mac_clk);
 
   on_block_clock: assert property (@(edge core_clk)
     from_block_clock);
@@ -42,8 +88,11 @@ module smc_gate_rules (
     !clock |-> !gated_clock);
 
   // A gate whose clock pin stays low at a core edge lost that edge if it was open for it. The enable is taken at the
-  // falling edge before and the rise is counted at the falling edge after, where neither of them changes.
+  // falling edge before and the rise is counted at the falling edge after, where neither of them changes. A gate of
+  // no side yet is on the core clock once mac_clk has risen without its pin, since a pin on mac_clk rises with it.
   int rises_seen = 0;
+  int mac_rises = 0;
+  int mac_rises_seen = 0;
   bit open_due = 1'b0;
   bit judged = 1'b0;
   bit edge_lost = 1'b0;
@@ -55,9 +104,15 @@ module smc_gate_rules (
     end
   end
 
+  always @(posedge smc.mac_clk) begin
+    mac_rises <= mac_rises + 1;
+  end
+
   always @(negedge smc.core_clk) begin
-    edge_lost <= judged && !mac_side && open_due && clock_rises == rises_seen;
+    edge_lost <= judged && open_due && clock_rises == rises_seen
+                 && (core_side || !mac_side && mac_rises != mac_rises_seen);
     rises_seen <= clock_rises;
+    mac_rises_seen <= mac_rises;
     open_due <= enable || test_enable;
   end
 

@@ -22,14 +22,26 @@ verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module smc_gate
 
 # a run passes with its bench's pass line, no failure and the probes' summary
 status=0
-for test in "$@"; do
-    "$work/obj/Vsmc_gate_tb" +cases=tests/cases +test="$test" +period_ns=1.25 > "$work/$test.log" 2>&1
-    summary=$(grep -a "^GATES $test:" "$work/$test.log")
-    if grep -aqx 'BENCH PASS' "$work/$test.log" && ! grep -aq 'BENCH FAIL\|%Error' "$work/$test.log" && [ -n "$summary" ]; then
-        echo "gate-check $test: pass, ${summary#GATES $test: }"
+run() {
+    local name=$1 test=$2
+    shift 2
+    "$work/obj/Vsmc_gate_tb" +cases=tests/cases +test="$test" +period_ns=1.25 "$@" > "$work/$name.log" 2>&1
+    summary=$(grep -a "^GATES $test:" "$work/$name.log")
+    if grep -aqx 'BENCH PASS' "$work/$name.log" && ! grep -aq 'BENCH FAIL\|%Error' "$work/$name.log" && [ -n "$summary" ]; then
+        echo "gate-check $name: pass, ${summary#GATES $test: }"
     else
-        echo "gate-check $test: FAIL, $(grep -a -m 1 'BENCH FAIL\|%Error' "$work/$test.log" || echo "no pass line or summary")"
+        echo "gate-check $name: FAIL, $(grep -a -m 1 'BENCH FAIL\|%Error' "$work/$name.log" || echo "no pass line or summary")"
         status=1
     fi
+}
+
+for test in "$@"; do
+    run "$test" "$test"
+done
+
+# Phases that the bench's own clocks never take, as the first rises of core_clk and mac_clk in ns: the MAC clock's
+# first rises inside the core clock's high phase, and both clocks rising in one time step.
+for phase in 0.625,1.98 0.625,0.9 0.625,0.625; do
+    run "resets-$phase" resets +core_rise_ns=${phase%,*} +mac_rise_ns=${phase#*,}
 done
 exit $status

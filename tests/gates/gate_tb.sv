@@ -58,6 +58,38 @@ module smc_gate_tb;
     return GATE_OTHER;
   endfunction
 
+  // clock phases by the time of each clock's first rising edge
+  real core_rise_ns;
+  real mac_rise_ns;
+  logic core_clock = 1'b0;
+  logic mac_clock = 1'b0;
+
+  initial begin
+    if ($value$plusargs("core_rise_ns=%f", core_rise_ns)) begin
+      force bench.core_clk = core_clock;
+      #(core_rise_ns);
+      forever begin
+        core_clock = 1'b1;
+        #(bench.core_period / 2.0);
+        core_clock = 1'b0;
+        #(bench.core_period / 2.0);
+      end
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("mac_rise_ns=%f", mac_rise_ns)) begin
+      force bench.mac_clk = mac_clock;
+      #(mac_rise_ns);
+      forever begin
+        mac_clock = 1'b1;
+        #(bench.MacPeriod / 2.0);
+        mac_clock = 1'b0;
+        #(bench.MacPeriod / 2.0);
+      end
+    end
+  end
+
   // the probes register at time 0; a unit gate that is not found would leave its rule unchecked
   initial begin
     string unit_gates[$];
@@ -87,10 +119,32 @@ module smc_gate_tb;
     end
   end
 
-  // A gated clock is sampled while its own clock is low, at an edge of the other clock, which never meets one of
-  // its own. Enables are sampled at the falling core edge and judged at the next one.
+  // A gated clock is sampled at an edge of the other clock, while its own clock has been low since an earlier time
+  // step and the gate's clock pin is low. A rise of its own clock in the same time step may be seen or not, but the
+  // gate's output never rises before its pin. Enables are sampled at the falling core edge and judged at the next one.
+  realtime core_rose = -1.0;
+  realtime core_fell = -1.0;
+  realtime mac_rose = -1.0;
+  realtime mac_fell = -1.0;
+
+  always @(posedge bench.core_clk)
+    core_rose = $realtime;
+
+  always @(negedge bench.core_clk)
+    core_fell = $realtime;
+
+  always @(posedge bench.mac_clk)
+    mac_rose = $realtime;
+
   always @(negedge bench.mac_clk)
-    if (bench.core_clk === 1'b0) begin
+    mac_fell = $realtime;
+
+  function automatic bit low_before(input logic clock, input realtime rose, input realtime fell);
+    return clock === 1'b0 && rose <= fell && fell < $realtime;
+  endfunction
+
+  always @(negedge bench.mac_clk)
+    if (low_before(bench.core_clk, core_rose, core_fell)) begin
       smc_gates::core_low_sample = ~smc_gates::core_low_sample;
       low_samples++;
     end
@@ -107,7 +161,7 @@ module smc_gate_tb;
                            smc_gates::high_samples, smc_gates::first_high));
       smc_gates::high_samples = 0;
     end
-    if (bench.mac_clk === 1'b0)
+    if (low_before(bench.mac_clk, mac_rose, mac_fell))
       smc_gates::mac_low_sample = ~smc_gates::mac_low_sample;
 
     if (bench.ing_tvalid || bench.sts_tvalid === 1'b1)
@@ -176,6 +230,7 @@ endmodule
 // One probe beside the rules in every clock gate cell, so that a cell without the rules has no probe either. Its name
 // is the gate's instance in the block.
 module smc_gate_probe (
+  input logic clock,
   input logic enable,
   input logic gated_clock
 );
@@ -218,11 +273,11 @@ module smc_gate_probe (
       smc_gates::enable[index] = enable;
 
   always @(smc_gates::core_low_sample)
-    if (index >= 0 && !mac_side && gated_clock !== 1'b0)
+    if (index >= 0 && !mac_side && clock === 1'b0 && gated_clock !== 1'b0)
       high();
 
   always @(smc_gates::mac_low_sample)
-    if (index >= 0 && mac_side && gated_clock !== 1'b0)
+    if (index >= 0 && mac_side && clock === 1'b0 && gated_clock !== 1'b0)
       high();
 
   function automatic void high();
@@ -233,4 +288,4 @@ module smc_gate_probe (
 
 endmodule
 
-bind smc_gate_rules smc_gate_probe u_gate_probe (.enable(enable), .gated_clock(gated_clock));
+bind smc_gate_rules smc_gate_probe u_gate_probe (.clock(clock), .enable(enable), .gated_clock(gated_clock));
