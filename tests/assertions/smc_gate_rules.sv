@@ -9,53 +9,26 @@ module smc_gate_rules (
   // simulates a flattened netlist in which only cell instances and ports keep the design's names. The sign-off gate
   // simulation writes every cell as logic and so carries none of them, and make gate-check runs them on a netlist.
 
-  // The clock pin follows core_clk or mac_clk through cells without delay, so every edge of it comes in the time step
-  // of a like edge of its block clock, and an edge that comes with neither is a fault. The gate's side is set by the
-  // first edge of the pin that comes with a like edge of one block clock only. Until then the pin is held to what
-  // either side allows, which lasts past the first edge only when both clocks rise in that time step. The pin changes
-  // after its block clock, so the clock's new level is already seen at the pin's edge, but its record below may be
-  // made later in that time step.
-  realtime core_rose = -1.0;
-  realtime core_fell = -1.0;
-  realtime mac_rose = -1.0;
-  realtime mac_fell = -1.0;
-
-  always @(posedge smc.core_clk) begin
-    core_rose = $realtime;
-  end
-
-  always @(negedge smc.core_clk) begin
-    core_fell = $realtime;
-  end
-
-  always @(posedge smc.mac_clk) begin
-    mac_rose = $realtime;
-  end
-
-  always @(negedge smc.mac_clk) begin
-    mac_fell = $realtime;
-  end
-
-  function automatic bit like_edge(input logic block_clock, input realtime rose, input realtime fell, input logic pin);
-    return block_clock === pin && (pin ? rose == $realtime || rose <= fell : fell == $realtime || fell <= rose);
-  endfunction
-
+  // The clock pin follows core_clk or mac_clk through cells without delay and changes after its block clock, so at
+  // each edge of the pin its own block clock already has the pin's new level. The gate's side is set at the first
+  // edge that only one block clock matches, and until then the pin is held to what either side allows. An edge that
+  // its side's clock does not match, or that neither matches, is a fault. A change from the start value is no edge.
   bit core_side = 1'b0;
   bit mac_side = 1'b0;
   bit stray_edge = 1'b0;
   bit with_core;
   bit with_mac;
+  logic last_clock = 1'bx;
   int clock_rises = 0;
 
   always @(posedge clock) begin
     clock_rises <= clock_rises + 1;
   end
 
-  // an edge at time 0 can be a simulator's start value, not a clock edge
-  always @(posedge clock or negedge clock) begin
-    with_core = like_edge(smc.core_clk, core_rose, core_fell, clock);
-    with_mac = like_edge(smc.mac_clk, mac_rose, mac_fell, clock);
-    if ($realtime > 0.0) begin
+  always @(clock) begin
+    if ((last_clock === 1'b0 || last_clock === 1'b1) && (clock === 1'b0 || clock === 1'b1) && clock !== last_clock) begin
+      with_core = smc.core_clk === clock;
+      with_mac = smc.mac_clk === clock;
       if (core_side ? !with_core : mac_side ? !with_mac : !with_core && !with_mac) begin
         stray_edge <= 1'b1;
       end
@@ -64,6 +37,7 @@ module smc_gate_rules (
         mac_side <= with_mac && !with_core;
       end
     end
+    last_clock = clock;
   end
 
   // The bench simulator samples a hierarchical name after the time step and a name of this module before it, so the
