@@ -83,12 +83,24 @@ SLEW_TARGET_PS ?= 280
 # slew, capacitance and hold by the extracted wires, with an incremental route of what the repair changed
 route-repair: $(BACKEND_DIR)/5_3_repair.odb
 
+# A start that stops on a pin without an access point (exit 3) lists the pin's net, and the next start takes it
+# up with the changed nets, in at most three starts (flow/repair_route.tcl).
 $(BACKEND_DIR)/5_3_repair.odb: $(BACKEND_DIR)/5_route.odb flow/repair_route.tcl
 	$(call backend_openroad,repair_route.tcl,5_3_extract,SMC_INPUT_ODB=$< SMC_REPAIR_STEP=extract \
 	  SMC_SPEF=$(BACKEND_DIR)/5_route.spef SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
-	$(call backend_openroad,repair_route.tcl,5_3_repair,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_REPAIR_STEP=repair \
-	  SMC_CLOCK_SINK_REACH_UM=60 SMC_REROUTE_MARGIN_UM=1 SMC_SPEF=$(BACKEND_DIR)/5_route.spef SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)" \
-	  SMC_SLEW_TARGET_PS=$(if $(filter tree,$(SMC_SCAN)),$(SLEW_TARGET_PS)))
+	rm -f $(BACKEND_REPORTS)/access_nets.txt
+	for start in 1 2 3; do \
+	  mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS); \
+	  begin=$$(date +%s); status=0; env $(BACKEND_ENV) SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_REPAIR_STEP=repair \
+	    SMC_CLOCK_SINK_REACH_UM=60 SMC_REROUTE_MARGIN_UM=1 SMC_SPEF=$(BACKEND_DIR)/5_route.spef \
+	    SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)" SMC_ACCESS_NETS=$(BACKEND_REPORTS)/access_nets.txt \
+	    SMC_SLEW_TARGET_PS=$(if $(filter tree,$(SMC_SCAN)),$(SLEW_TARGET_PS)) \
+	    openroad -threads $(BACKEND_THREADS) -no_init -exit $(CURDIR)/flow/repair_route.tcl \
+	    > $(BACKEND_LOGS)/5_3_repair_$$start.log 2>&1 || status=$$?; \
+	  echo "5_3_repair start $$start: $$(( $$(date +%s) - begin )) s, exit $$status" | tee -a $(BACKEND_LOGS)/5_3_repair.time; \
+	  [ $$status -eq 0 ] && { cp $(BACKEND_LOGS)/5_3_repair_$$start.log $(BACKEND_LOGS)/5_3_repair.log; break; }; \
+	  [ $$status -eq 3 ] && [ $$start -lt 3 ] || { tail -30 $(BACKEND_LOGS)/5_3_repair_$$start.log; exit 1; }; \
+	done
 
 final: $(BACKEND_DIR)/6_final.odb
 

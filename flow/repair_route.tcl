@@ -241,6 +241,16 @@ foreach inst [$block getInsts] {
     break
   }
 }
+if {[file exists $::env(SMC_ACCESS_NETS)]} {
+  set file [open $::env(SMC_ACCESS_NETS)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {[$block findNet $name] eq "NULL"} {
+      utl::error FLW 967 "no net $name, listed in $::env(SMC_ACCESS_NETS)"
+    }
+    dict set changed $name 1
+  }
+  close $file
+}
 set rerouted 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -311,7 +321,27 @@ proc marker_nets {block report} {
 set route_rounds 3
 for {set round 1} {$rerouted > 0} {incr round} {
   set report $::env(SMC_REPORTS)/repair_route_drc_$round.rpt
-  detailed_route -droute_end_iter 10 -output_drc $report -verbose 1
+  # The incremental router finds access points only for the pins of the nets that it routes, and stops with
+  # DRT-1231 when a marker makes it take up an unchanged net's wire at a pin that has none. A second route in the
+  # same session kept a hundred markers that no round cleared, so the pin's net is written to SMC_ACCESS_NETS and
+  # the stage stops; the make rule then runs it again, and the net is taken up with the changed nets from the start.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 10 -output_drc $report -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error $message
+    }
+    set file [open $::env(SMC_ACCESS_NETS) a]
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      puts $file [$net getName]
+      utl::warn FLW 966 "route round $round: $pin has no access point; [$net getName] is taken up from the start next time"
+    }
+    close $file
+    exit 3
+  }
   set markers [[$block findMarkerCategory DRC] getMarkerCount]
   set nets [marker_nets $block $report]
   utl::info FLW 964 "route round $round: $markers markers on [llength $nets] nets: [join $nets]"
