@@ -495,6 +495,39 @@ def unnamed_pairs(base_synth, new_synth, library):
     return pairs
 
 
+def flattened_pairs(base_synth, new_synth, library):
+    """Registers of a two-dimensional array that one synthesis names by row and bit (P[i][j]) and the other by
+    position in the flattened array (P[0][k], k = i * W + j, W the row's width in the first): the second name pairs
+    with the first. Only arrays that the new netlist names flat and the base netlist by row are paired."""
+    pattern = re.compile(r"(.+)\[(\d+)\]\[(\d+)\](\$_.*)?$")
+
+    def arrays(netlist):
+        found = defaultdict(dict)
+        for name, (master, _) in netlist.cells.items():
+            match = pattern.fullmatch(name)
+            if match and is_register(library, master):
+                found[match.group(1)][(int(match.group(2)), int(match.group(3)))] = name
+        return found
+
+    base_arrays = arrays(base_synth)
+    new_arrays = arrays(new_synth)
+    pairs = {}
+    for stem, new_bits in new_arrays.items():
+        base_bits = base_arrays.get(stem)
+        if not base_bits or set(new_bits) == set(base_bits):
+            continue
+        if any(row != 0 for row, _ in new_bits) or not any(row != 0 for row, _ in base_bits):
+            continue
+        width = max(bit for _, bit in base_bits) + 1
+        mapped = {(position // width, position % width): name for (_, position), name in new_bits.items()}
+        if set(mapped) != set(base_bits):
+            fail(f"{stem}: {len(new_bits)} registers named flat in the new netlist do not match the base's "
+                 f"{len(base_bits)} by rows of {width}")
+        for key, name in mapped.items():
+            pairs[name] = base_bits[key]
+    return pairs
+
+
 class Classes:
     """Functional classes of the nets of both netlists, by SAT sweeping of one network that holds both."""
 
@@ -825,6 +858,10 @@ def main():
 
     # registers by name; unread ones of the new netlist are left out, as the floorplan removes them
     pairs = unnamed_pairs(base_synth, new_synth, library)
+    flattened = flattened_pairs(base_synth, new_synth, library)
+    if flattened:
+        print(f"registers named flat in the new netlist, paired by row: {len(flattened)}")
+    pairs.update(flattened)
     live = new.live()
     database_registers = {}
     for name, (master, _) in database.cells.items():
@@ -848,6 +885,7 @@ def main():
         naming = Netlist(arguments.naming_synth)
         named = Graph(naming, library, "k")
         naming_pairs = unnamed_pairs(base_synth, naming, library)
+        naming_pairs.update(flattened_pairs(base_synth, naming, library))
         naming_live = named.live()
         naming_keys = {}
         for name, (master, _) in naming.cells.items():
