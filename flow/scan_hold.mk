@@ -19,7 +19,10 @@ SCAN_HOLD_POWER_SPEF ?= $(SCAN_HOLD_SPEF)
 
 .PHONY: scan-hold
 
-$(SCAN_HOLD_DIR)/workload_instances.tsv: $(POWER_DIR)/workload.vcd flow/instance_power.tcl
+# tests/power/power.mk, which sets POWER_DIR, is read after this file, and a rule's inputs are expanded as it is read
+SCAN_HOLD_ACTIVITY ?= build/power/workload.vcd
+
+$(SCAN_HOLD_DIR)/workload_instances.tsv: $(SCAN_HOLD_ACTIVITY) flow/instance_power.tcl
 	mkdir -p $(SCAN_HOLD_DIR)
 	env SMC_PLATFORM=$(BACKEND_PLATFORM) SMC_LIBS="$(POWER_LIBS)" SMC_ODB=$(SCAN_HOLD_POWER_ODB) SMC_SPEF=$(SCAN_HOLD_POWER_SPEF) \
 	  SMC_SDC=sdc/smc_func.sdc SMC_SCOPE=$(POWER_SCOPE) SMC_ACTIVITY=$< SMC_OUT=$@ \

@@ -414,3 +414,39 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - 5,230.6 / 5,260.1 (sign-off cell area); 664 / 668 hold cells
      - signoff_10
+   * - Synthesis of the repaired RTL (ingress keep fault, extension 6 groups), 5 lanes
+     - netlist
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 8,020.1 (Liberty); 8,082.9 by LEF, 55.05% of the frozen core
+     - route_8
+   * - Route 8: the repaired RTL on the 1.6:1 die (``make backend``, empty build folder)
+     - final database and GDS; the route repair's first start stopped on DRT-1231, the second passed
+     - +41.8 (SS, sign-off); +60.4 / +183.6 (flow)
+     - 0
+     - +9.9 at FF (sign-off)
+     - none
+     - 0 markers
+     - 5,387.0 (sign-off cell area); 714 hold cells
+     - route_8
+   * - ECO 8: revision B on route 8 (``make eco``)
+     - final database and GDS; 292 added, 39 removed; the first start stopped in the edit round (ODB-0372), the second ran with the cone step's register pairing
+     - +10.8 (SS, sign-off and flow)
+     - 0
+     - +10.1 at FF (sign-off and flow)
+     - none
+     - 0 markers
+     - as route 8 with the change; three added leaf buffers (two for added flops, one split)
+     - eco_8
+   * - Sign-off 11: route 8 and ECO 8, ``signoff run --record``
+     - ``SIGNOFF PASS smc-base`` and ``SIGNOFF PASS smc-eco``; every own check passed on both
+     - +41.8 / +10.8 (SS, sign-off)
+     - 0
+     - +9.9 / +10.1 at FF (sign-off)
+     - none
+     - 0 markers
+     - 5,387.0 / 5,416.0 (sign-off cell area); 714 / 719 hold cells
+     - signoff_11

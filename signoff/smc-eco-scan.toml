@@ -27,19 +27,11 @@ start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_expand.decode_late_q*", "u_expand.row_late_q*", "u_expand.g_entry*.stored_late_q*",
   "u_issue.dropped_q*", "u_issue.read_late_q*", "u_issue.merge_late_q*", "u_regs.late_rows_dropped_q*",
-  "clkbuf_eco_sink_*", "clkbuf_leaf_eco_split_*", "_43208_", "_43209_", "_44708_", "_44709_", "_45896_", "_55055_",
-  "_55056_", "_62794_", "_63571_", "_63572_", "_63575_", "_63586_", "_63587_", "_63598_", "_63599_", "_63600_",
-  "_63601_", "_63605_", "_63685_", "_63686_", "_63689_", "_63700_", "_63701_", "_63712_", "_63713_", "_63714_",
-  "_63715_", "_63716_", "_63928_", "_67127_", "_67128_", "_68759_", "_68760_",
-  "g_lane[0].u_lane.writeback_q[0]$_SDFF_PP0_", "g_lane[0].u_lane.writeback_q[10]$_SDFF_PP0_",
-  "g_lane[0].u_lane.writeback_q[14]$_SDFF_PP0_", "g_lane[0].u_lane.writeback_q[15]$_SDFF_PP0_",
-  "g_lane[0].u_lane.writeback_q[1]$_SDFF_PP0_", "g_lane[0].u_lane.writeback_q[32]$_SDFF_PP0_",
-  "g_lane[0].u_lane.writeback_q[33]$_SDFF_PP0_", "g_lane[0].u_lane.writeback_q[35]$_SDFF_PP0_",
-  "g_lane[0].u_lane.writeback_q[3]$_SDFF_PP0_", "g_lane[0].u_lane.writeback_q[41]$_SDFF_PP0_",
-  "g_lane[0].u_lane.writeback_q[42]$_SDFF_PP0_", "g_lane[0].u_lane.writeback_q[43]$_SDFF_PP0_",
-  "g_lane[0].u_lane.writeback_q[44]$_SDFF_PP0_", "g_lane[0].u_lane.writeback_q[45]$_SDFF_PP0_",
-  "g_lane[0].u_lane.writeback_q[46]$_SDFF_PP0_", "g_lane[0].u_lane.writeback_q[9]$_SDFF_PP0_", "hold5094",
-  "hold5095"]
+  "clkbuf_eco_sink_*", "clkbuf_leaf_eco_split_*", "_36948_", "_45873_", "_46325_", "_46485_", "_46486_", "_46487_",
+  "_46488_", "_46489_", "_46490_", "_46491_", "_46493_", "_46495_", "_46497_", "_46498_", "_46499_", "_46500_",
+  "_47620_", "_61899_", "_61900_", "_61901_", "_61902_", "_61903_", "_70695_", "_70696_", "_70699_", "_70700_",
+  "_70701_", "_70702_", "_72095_", "_72096_", "_72267_", "_72268_", "_72269_", "_72270_", "_72271_", "place3365",
+  "place3396", "place3824", "place3968", "u_expand.row_eaxc_q[1]$_SDFFE_PP0P_"]
 reason = "revision B adds registers, each a sink on a leaf net of the tree or, for registers placed far from every leaf buffer of their clock gate, on a leaf buffer of their own (clkbuf_eco_sink_*) fed from a leaf buffer's input net, and removes the gates that its changed logic leaves driving nothing; the removed gates are those that make eco lists as removed on the base's final database; one leaf net that the ECO's route took above the clock slew target is split by a leaf buffer of the same cell (clkbuf_leaf_eco_split_*), and its later flops in chain order, listed by name, move to it"
 
 # revision B's own bound on the change
