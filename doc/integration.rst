@@ -1,18 +1,18 @@
 SMC integration note
 ====================
 
-The SMC is hardened as one flat block, ``smc``, of 155.358 by 98.010 um in ASAP7, with eleven 128x64 two-port SRAMs
+The SMC is hardened as one flat block, ``smc``, of 156.222 by 97.470 um in ASAP7, with eleven 128x64 two-port SRAMs
 inside. A chip carries four instances, one for each 100 MHz carrier, and ORs their port activity masks into one mask
 for its 32 transmit ports. This note gives what the chip needs to place, connect, clock, power, time and test the
 block. The behaviour at the ports is specified in the SMC interface specification, and the structure behind it in
 the SMC design plan.
 
-Every figure below names the run that made it. This note describes release 1.2, whose core clock runs through the
-region tree of the SMC design plan (Clocks, Region tree) and whose scan chains follow that tree (plan, Scan).
-Revision A's figures come from route 7, revision B's from ECO 7 on route 7's final database, and both from
-sign-off 10 on those databases and from their hand-off views. Release 1.1, with chains by location, is described
-by this note as it stands at commit da46d22, and release 1.0, with the tree builder's clock tree, as it stands at
-commit eeaf5f3.
+Every figure below names the run that made it. This note describes the block as built on main: release 1.2's
+region tree (SMC design plan, Clocks, Region tree) and chains in the tree's order (plan, Scan), with the RTL repairs
+of the ingress keep fault and of the extension 6 group sizes, on a die of 1.6 to 1. Revision A's figures come from
+route 8, revision B's from ECO 8 on route 8's final database, and both from sign-off 11 on those databases and from
+their hand-off views. Release 1.2 is described by this note as it stands at commit 6d2f851, release 1.1 as at
+commit da46d22, and release 1.0 as at commit eeaf5f3; all three carry the two RTL faults.
 
 Views
 -----
@@ -23,11 +23,10 @@ OpenROAD session of its own, from the functional constraints without the board's
 ``write_timing_model`` would otherwise count that cell into every arc. The target then reads every view back: the
 abstract and the three models against the database's ports, the GDS against the abstract's outline, the netlist
 with the SPEF under the constraints of each mode, and the netlist with supplies for a connection of every cell.
-The netlist read-back fails unless a clock reaches every register clock pin, and it reads the kit's slow
-sequential Liberty with one arc condition of the clock gate cells dropped, for the reason given under `Timing the
-netlist in shift mode`_ (hand-off read-back 1, ``runs/handoff_1.rst``).
+The netlist read-back reads the kit's slow Liberty and fails unless a clock reaches every register clock pin (see
+`Timing the netlist in shift mode`_).
 
-.. list-table:: Hand-off views of revision A (route 7, 6 min on 4 threads)
+.. list-table:: Hand-off views of revision A (route 8, 3 min on 4 threads)
    :header-rows: 1
    :widths: 18 14 68
 
@@ -35,42 +34,42 @@ netlist in shift mode`_ (hand-off read-back 1, ``runs/handoff_1.rst``).
      - Bytes
      - Content
    * - ``smc.gds``
-     - 60,979,642
+     - 62,489,224
      - Layout, a copy of the final GDS. The SRAM cells ``fakeregfile_128x64`` are empty, because the kit gives the
        SRAM no layout. The memory's own layout must be merged at the top.
    * - ``smc.lef``
-     - 40,039
+     - 40,042
      - Abstract. Signal pins on M4 (west and east edges) and M5 (south and north edges), supply pins on M9, and
        obstructions over the whole block on M1 to M9, so the top routes no wire across it.
    * - ``smc.v``
-     - 4,919,947
+     - 5,112,119
      - Final netlist with scan, without fill, tap and decap cells.
    * - ``smc_pg.v``
-     - 6,074,419
-     - The same netlist with VDD and VSS connected on every cell (38,481 cells).
+     - 6,317,981
+     - The same netlist with VDD and VSS connected on every cell (40,194 cells).
    * - ``smc_ss.lib``, ``smc_tt.lib``, ``smc_ff.lib``
-     - 196,337, 196,076, 195,957
+     - 196,428, 196,080, 195,961
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with the clock tree path of
        each clock port. VDD and VSS appear as inputs of no capacitance.
    * - ``smc.spef``
-     - 76,056,460
+     - 78,010,328
      - Extracted parasitics. One file serves all three corners, because the kit's extraction rules have one
        corner.
    * - ``smc_func.sdc``, ``smc_shift.sdc``
-     - 4,594, 3,641
+     - 4,594, 3,695
      - The block's constraints of each mode, as sign-off reads them.
    * - ``clock_latency.txt``
-     - 3,847
+     - 3,823
      - Insertion delay of each clock at each corner (see `Clocks`_).
    * - ``scan_chains.txt``
      - 939
      - Chains traced in the netlist (see `Scan`_).
 
-Read together at SS, the netlist, the SPEF and the functional constraints give a worst setup slack of +13.6 ps
-(route 7's views), which equals sign-off 10's worst over modes and corners, on the expander's path from
-``u_expand.decode_end_q[0][41]`` to ``u_expand.row_bits_q[259]``. Under the shift constraints they give
-+371.5 ps, and hold +33.9 ps in both modes, as sign-off 10 does at SS; revision B's views give +14.7 ps, +368.6 ps
-and +32.9 ps (``make handoff``, sign-off 10).
+Read together at SS, the netlist, the SPEF and the functional constraints give a worst setup slack of +41.8 ps
+(route 8's views), which equals sign-off 11's worst over modes and corners, the recovery of ``core_rst_n`` at the
+core reset synchronizer; the worst register path has +69.0 ps. Under the shift constraints they give +339.2 ps, and
+hold +32.7 ps in both modes, as sign-off 11 does at SS; revision B's views give +10.8 ps, +337.2 ps and +33.7 ps (``make handoff``,
+sign-off 11).
 
 The models hold nominal delays, because ``write_timing_model`` sets the constraints' derates aside. The top applies
 its own on-chip variation to them. The 10% derate that the block puts on the SRAM is not in the models. Each output
@@ -123,13 +122,11 @@ time that the block leaves to the receiver before the next edge. Every minimum d
 measured at the block's clock port, at SS for setup and clock to output (at 11.5 fF) and at FF for hold, each the
 largest over the rising and falling arcs of the ports in its row. ``flow/port_table.py`` reads them from the
 models; on release 1.1's route 6 models it gives the figures that this table held then, number for number.
-Against release 1.1, ``mask_ports``' clock to output rose from 370.7 to 420.9 ps and ``scan_out[15:1]``'s from
-539.2 to 604.0 ps, both within their budgets. The chains' new order changes which scan input each port register's
-output also drives: ``mask_ports[0]``'s register (the slowest bit, 420.9 against 350.9 ps) drives the scan input of
-``u_build.restart_symbol_q[1]`` about 60 um away on route 7, where on route 6 a hold buffer beside it took that
-load (read from the two final databases). ``scan_out[15:1]``'s rise was not traced.
+Against release 1.2's route 7, the setup of ``ing_*`` rose from 443.4 to 557.4 ps, that of ``tim_*`` from 331.6 to
+405.0 ps and ``mask_valid``'s clock to output from 385.5 to 476.0 ps, each within its budget (sign-off 11's port
+timing passes with them); these paths were not traced.
 
-.. list-table:: Port budgets and model figures (route 7, hand-off views, ``flow/port_table.py``)
+.. list-table:: Port budgets and model figures (route 8, hand-off views, ``flow/port_table.py``)
    :header-rows: 1
    :widths: 26 6 10 12 12 34
 
@@ -144,70 +141,70 @@ load (read from the two final databases). ``scan_out[15:1]``'s rise was not trac
      - mac_clk
      - west, M4
      - 1,100
-     - setup at most 443.4, hold at most 51.7
+     - setup at most 557.4, hold at most 46.2
    * - ``ing_tready``
      - out
      - mac_clk
      - west, M4
      - 1,150
-     - clock to output 297.2
+     - clock to output 288.6
    * - ``tim_strobe``, ``tim_frame``, ``tim_subframe``, ``tim_slot``, ``tim_symbol``
      - in
      - core_clk
      - south, M5
      - 450
-     - setup at most 331.6, hold at most 62.2
+     - setup at most 405.0, hold at most 78.3
    * - ``mask_valid``, ``mask_ports``, ``mask_symbol``, ``mask_slot``
      - out
      - core_clk
      - east, M4
      - 650
-     - clock to output 385.5 (``mask_valid``), 420.9 (``mask_ports``)
+     - clock to output 476.0 (``mask_valid``), 404.7 (``mask_ports``), 417.5 (``mask_symbol``, ``mask_slot``)
    * - ``sts_tdata``, ``sts_tvalid``, ``sts_tlast``
      - out
      - core_clk
      - east, M4
      - 500
-     - clock to output 419.9
+     - clock to output 424.1
    * - ``sts_tready``
      - in
      - core_clk
      - east, M4
      - 500
-     - setup 286.4, hold 59.1
+     - setup 262.9, hold 71.2
    * - ``core_rst_n``
      - in
      - async
      - south, M5
      - 625, within a maximum delay of 1,000
-     - setup -152.3, no hold
+     - setup -156.0, no hold
    * - ``mac_rst_n``
      - in
      - async
      - west, M4
      - 625, within a maximum delay of 1,000
-     - setup -110.6, no hold
+     - setup -109.4, no hold
    * - ``scan_en``
      - in
      - core_clk
      - north, M5
      - 625
-     - held at 0 in the functional mode
+     - held at 0 in the functional mode; timed in shift (see `Scan`_)
    * - ``scan_in[0]``, ``scan_out[0]``
      - in, out
      - mac_clk
      - north, M5
      - 625
-     - setup 32.1, hold 2.6, clock to output 282.0
+     - setup 30.1, hold -3.3, clock to output 283.8
    * - ``scan_in[15:1]``, ``scan_out[15:1]``
      - in, out
      - core_clk
      - north, M5
      - 625
-     - setup at most 0.4, hold at most 80.0, clock to output 604.0
+     - setup at most -16.0, hold at most 95.7, clock to output 640.0
 
-``core_clk`` and ``core_rst_n`` enter in the middle of the south edge (x = 71.9 and 72.9 um), and ``mac_clk`` and
-``mac_rst_n`` on the west edge (y = 83.1 and 78.9 um in the abstract). ``mask_slot[5:1]`` and
+``core_clk`` and ``core_rst_n`` enter in the middle of the south edge (x = 72.3 and 73.2 um), and ``mac_clk`` and
+``mac_rst_n`` on the west edge (y = 86.3 and 79.2 um in the abstract). ``mask_slot[5:1]`` and
 ``sts_tdata[55:49]`` are constant 0. In the shift mode every port has a budget of 3,000 ps of the tester's 10 ns
 period.
 
@@ -222,7 +219,7 @@ derate. The earliest sink of ``core_clk`` is an SRAM clock pin, which the tree c
 cover the SRAM's hold. The register mean is the reference of every port budget, and the top should balance the
 registers that exchange data with the block to it.
 
-.. list-table:: Insertion delay at the block's clock ports in ps (route 7, hand-off views)
+.. list-table:: Insertion delay at the block's clock ports in ps (route 8, hand-off views)
    :header-rows: 1
 
    * - Clock
@@ -233,54 +230,54 @@ registers that exchange data with the block to it.
      - Port capacitance (fF)
    * - core_clk
      - SS
-     - 146.1
-     - 191.8
-     - 229.6
-     - 9.5
+     - 154.5
+     - 219.6
+     - 275.2
+     - 10.5
    * - core_clk
      - TT
-     - 112.1
-     - 149.1
-     - 186.2
-     - 9.7
+     - 119.2
+     - 171.4
+     - 223.9
+     - 10.7
    * - core_clk
      - FF
-     - 93.5
-     - 126.6
-     - 164.0
-     - 10.0
+     - 100.3
+     - 146.1
+     - 200.3
+     - 11.0
    * - mac_clk
      - SS
-     - 132.2
-     - 148.1
-     - 161.1
+     - 128.8
+     - 145.1
+     - 160.5
      - 3.1
    * - mac_clk
      - TT
-     - 100.2
-     - 111.6
-     - 121.4
+     - 97.8
+     - 109.2
+     - 122.1
      - 3.3
    * - mac_clk
      - FF
-     - 82.2
-     - 91.4
-     - 100.4
+     - 80.4
+     - 89.3
+     - 101.2
      - 3.6
 
 The port capacitance is mostly the port net's wire. ``mac_clk``'s port net runs 95 um to the root buffer beside the
-port, against 281 um over M2 to M6 in release 1.0's tree, where it was 8.5 fF at SS. ``core_clk``'s is 9.5 fF at SS
-on route 7 against 8.9 fF on release 1.1's route 6 and 9.9 fF on revision B; the port nets are routed by the flow
+port, against 281 um over M2 to M6 in release 1.0's tree, where it was 8.5 fF at SS. ``core_clk``'s is 10.5 fF at
+SS on route 8 against 9.5 fF on route 7 and 8.9 fF on release 1.1's route 6; the port nets are routed by the flow
 each time, and which wires beside them change their extraction was not traced.
 
 The top's own driver adds its delay to these figures. With the board's BUFx4 on the port, as the block's
-constraints have it, ``make tree-report`` in sign-off 10 gave for route 7 a register mean of 215.1 ps and a latest
-register of 246.4 ps at SS (limit 350), and 135.3 and 168.4 ps at FF, with a register skew of 59.2 ps at SS
-(limit 80).
+constraints have it, ``make tree-report`` on route 8 gave a register mean of 244.9 ps and a latest register of
+288.8 ps at SS (limit 350), and 155.5 and 201.1 ps at FF, with a register skew of 70.7 ps at SS (limit 80). The
+latest register, ``port_map[74]``, also has the worst clock slew at TT, 55.5 ps against the limit of 60 (sign-off 11).
 
 The models carry the earliest and latest sink as the minimum and maximum clock tree path of each clock port. Note
 that OpenROAD's ``clock_tree_synthesis -insertion_delay`` balances on the mean of the rising and falling maximum,
-237.1 ps for ``core_clk`` at SS in route 7's model, which lies 45.3 ps above the register mean. A top that balances
+281.5 ps for ``core_clk`` at SS in route 8's model, which lies 61.9 ps above the register mean. A top that balances
 on the register mean must set that target itself.
 
 Clock gating
@@ -302,11 +299,12 @@ gate is open while its domain is in reset.
 Nothing at the ports changes. The block has no gate enable or clock control pin, and the pins, budgets and reset
 and configuration sequence are those of release 1.0.
 
-``make idle-power`` in sign-off 10 gave route 7 a standard-cell power of 0.408 mW in idle against 3.935 mW on the
-workload (10.38%, limit 15%), where release 1.1's route 6 gave 0.410 and 3.947 mW and release 1.0's tree 0.675 and
-4.864 mW (13.87%, route 5). Release 1.2's hold-repair cells on scan inputs, 68 against 5,609, no longer toggle with
-their flops' outputs in functional mode: all 664 hold cells of route 7 take 11.5 uW of the workload's power, against
-34.5 uW for release 1.1's 6,192 (``make scan-hold``).
+``make idle-power`` in sign-off 11 gave route 8 a standard-cell power of 0.416 mW in idle against 4.021 mW on the
+workload (10.35%, limit 15%), where release 1.2's route 7 gave 0.408 and 3.935 mW, release 1.1's route 6 0.410 and
+3.947 mW and release 1.0's tree 0.675 and 4.864 mW (13.87%, route 5). With chains in the tree's order, few
+hold-repair cells sit on scan inputs, where they would toggle with their flops' outputs in functional mode: all 714
+hold cells of route 8, 64 of them on scan inputs, take 11.8 uW of the workload's power, against 34.5 uW for release
+1.1's 6,192 (``make scan-hold``).
 
 Reset and configuration
 -----------------------
@@ -336,7 +334,7 @@ the core flops on ``core_clk``. ASAP7's scan flop has only an inverted output, s
 flops inverts. The two flops of the core reset synchronizer have an asynchronous reset and no scan twin, so they
 are on no chain. The clock gates take ``scan_en`` as their test enable.
 
-.. list-table:: Scan chains (route 7, ``scan_chains.txt`` traced in the hand-off netlist)
+.. list-table:: Scan chains (route 8, ``scan_chains.txt`` traced in the hand-off netlist)
    :header-rows: 1
 
    * - Chain
@@ -347,8 +345,8 @@ are on no chain. The clock gates take ``scan_en`` as their test enable.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - mac_clk
-     - 298
-     - true
+     - 297
+     - inverted
    * - 1 to 14
      - ``scan_in[k]``, ``scan_out[k]``
      - core_clk
@@ -357,23 +355,24 @@ are on no chain. The clock gates take ``scan_en`` as their test enable.
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - core_clk
-     - 353
-     - inverted
+     - 348
+     - true
 
 Release 1.2 orders the chains from the built clock tree (SMC design plan, Scan): the flops of one leaf buffer stand
 together, the leaves of one gated branch together, and the branches of a region together; the regions follow from
 west to east. A chain therefore crosses from one leaf to another only where the two clocks share most of their
 path. ``make tree-report`` traces each chain from its port and checks that it enters each of its leaves once; on
-route 7 it lists 232 crossings within a gated branch, 63 within a region and 11 between regions, the latest capture
-clock arriving 14.3, 10.2 and 7.0 ps after its launch clock at SS. No lock-up latch is used: every chain stays within
+route 8 it lists 251 crossings within a gated branch, 63 within a region and 11 between regions, the latest capture
+clock arriving 17.9, 14.1 and 12.7 ps after its launch clock at SS. No lock-up latch is used: every chain stays within
 one clock, and every crossing met hold with the flow's own repair. That order took the hold-repair cells on scan
-inputs from 5,609 (release 1.1, chains by location) to 68 (``make scan-hold``, runs/scan_2.rst).
+inputs from 5,609 (release 1.1, chains by location) to 68 on route 7 and 64 on route 8 (``make scan-hold``).
 
 ``scan_en`` is distributed as a buffer tree of its own, built before the clock tree and held from later repair: from
-the port through three BUFx6f repeaters to 4, then 17, then 295 leaf buffers (BUFx4 and BUFx6f, RVT), each leaf
-driving the SE pins of at most 36 fF within 15 um, and the clock gates' SE pins on the nearest leaf. Its worst slew
-on route 7 is 170.6 ps at SS, 132.5 ps at TT and 117.0 ps at FF (``make scan-hold``), against release 1.1's 295.8 ps
-at FF. The shift mode times it from its input delay.
+the port through three BUFx6f repeaters to 4, then 17, then 288 leaf buffers (BUFx4 and BUFx6f, RVT) on route 8,
+each leaf driving the SE pins of at most 36 fF within 15 um, and the clock gates' SE pins on the nearest leaf. Its
+worst slew on route 8 is 140.3 ps at SS, 112.1 ps at TT and 102.1 ps at FF (``make scan-hold``), against release
+1.1's 295.8 ps at FF. The shift mode times it from its input delay: on route 8 the flow's extraction gives +6,205 ps
+of setup at SS and +99.1 ps of hold at FF from the port to the SE pins.
 
 In shift, the tester holds ``scan_en`` high and both resets high (released), and clocks ``core_clk`` and
 ``mac_clk`` at 100 MHz. The shift mode's constraints time the chains at that clock, and ``scan_en`` from its input
@@ -386,16 +385,16 @@ flops of revision B. The chip may concatenate the chains of its four instances o
 Power
 -----
 
-VDD and VSS enter on M9 only. Each has 14 straps 1.6 um wide that run the full height of the block (y = 1.071 to
-96.939 um), on a 10.8 um pitch. The left edges of the VSS straps lie at x = 2.28 + 10.8k um and those of the VDD
-straps at x = 4.68 + 10.8k um, for k = 0 to 13. The top connects its bumps or its M9 grid to these straps and draws
+VDD and VSS enter on M9 only, as straps 1.6 um wide that run the full height of the block (y = 1.071 to
+96.399 um) on a 10.8 um pitch. The left edges of the 15 VSS straps lie at x = 2.28 + 10.8k um for k = 0 to 14, and
+those of the 14 VDD straps at x = 4.68 + 10.8k um for k = 0 to 13. The top connects its bumps or its M9 grid to these straps and draws
 no other supply pin.
 
-Sign-off 10 judged the block's own static IR drop with the chip's bump sites as sources: 16 um pads on a 50 um pitch
+Sign-off 11 judged the block's own static IR drop with the chip's bump sites as sources: 16 um pads on a 50 um pitch
 for each rail, VSS half a pitch off VDD in both directions, each fed as points on the M9 straps under the pad. At a
-block power of 25.53 mW on route 7 (TT, with 1.2 mW added for each SRAM) it gave:
+block power of 25.55 mW on route 8 (TT, with 1.2 mW added for each SRAM) it gave:
 
-.. list-table:: Static IR drop and what is left for the chip (sign-off 10, route 7, 0.70 V)
+.. list-table:: Static IR drop and what is left for the chip (sign-off 11, route 8, 0.70 V)
    :header-rows: 1
 
    * - Rail
@@ -403,17 +402,17 @@ block power of 25.53 mW on route 7 (TT, with 1.2 mW added for each SRAM) it gave
      - Limit
      - Left for the chip
    * - VDD
-     - 0.96% (6.69 mV)
+     - 0.91% (6.38 mV)
      - 2%
-     - 1.04% (7.31 mV)
+     - 1.09% (7.62 mV)
    * - VSS
-     - 0.95% (6.62 mV)
+     - 0.87% (6.07 mV)
      - 2%
-     - 1.05% (7.38 mV)
+     - 1.13% (7.93 mV)
 
 The drops of the levels add, so the chip's package, bumps and grid down to the block's M9 straps must stay within
 what is left. Bumps that do not sit over the straps as assumed change the block's own drop, which must then be
-judged again. Four instances draw about 102 mW at full load (sign-off 10).
+judged again. Four instances draw about 102 mW at full load (sign-off 11).
 
 Estimates
 ---------
@@ -423,9 +422,9 @@ The SRAM has a typical Liberty only, which every corner takes. These figures res
 * setup and hold of every path that starts or ends at an SRAM, including the merge loop, at SS and FF, and so the
   model arcs of ``ing_tdata``, which writes the FIFO's SRAM through hold buffers alone;
 * the SRAM clock pins' load on the tree, and so the earliest sink of ``core_clk`` at SS and FF;
-* the block's power (25.53 mW), the IR drop figures above and the power of four instances;
-* idle power against the workload, 10.38% for revision A and 10.34% for revision B (``make idle-power`` in
-  sign-off 10).
+* the block's power (25.55 mW), the IR drop figures above and the power of four instances;
+* idle power against the workload, 10.35% for revision A and 10.29% for revision B (``make idle-power`` in
+  sign-off 11).
 
 Revisions A and B
 -----------------
@@ -436,24 +435,21 @@ and reset and configuration sequence. What differs:
 
 * register 0x004E reads ``LATE_ROWS_DROPPED`` (16 bits, saturating) in revision B and 0 in revision A, and late
   sections of the slot last handed off merge their rows from the compile point plus two;
-* the scan chains: revision B adds 25 registers to chains 3, 5, 6, 7 and 12, which then hold 358, 357, 356, 358
-  and 371 flops (traced in ECO 7's hand-off netlist), so the longest holds 371 against 355 in revision A, and chains
-  3, 6 and 7 no longer invert; chain ports and clocks are unchanged. Each added register stands in its chain beside
-  a register of its own leaf, so the chains keep revision A's order by the clock tree;
-* the cells: 297 added against the limit of 300 (256 gates and 25 registers of the change, the leaf clock buffer of
-  the drop counter's flops, one leaf clock buffer that splits a leaf, 6 hold buffers, and 6 wire and 2 slew buffers
-  of the repair), 35 removed, none of the base's cells moved or resized (``make eco``'s count, ECO 7,
-  ``runs/eco_7.rst``);
-* the clock tree: two added leaf buffers. ``clkbuf_eco_sink_0`` carries the drop counter's 15 far flops, fed like
-  the leaf buffers beside it from the balance buffer below the registers unit's region gate;
-  ``clkbuf_leaf_eco_split_0`` takes 16 of the 32 writeback flops of lane 0's leaf ``clkbuf_leaf_lane0_3``, fed from
-  the same gate, because the ECO's route had rerouted that leaf net and its far pins' clock slew had risen to
-  62.7 ps at TT (26.8 and 21.6 ps on the two nets after the split). The insertion delays move by at most 1.6 ps
-  (table below). ECO 7's models differ from route 7's by at most 5.3 ps in any figure of the port table
-  (``sts_tready`` setup, 281.1 against 286.4 ps; ``flow/port_table.py``), and revision B's budgets are those of
-  revision A.
+* the scan chains: revision B adds 25 registers to chains 2 to 5, 8 and 12, which then hold 356, 357, 357, 356, 358
+  and 371 flops (traced in ECO 8's hand-off netlist), so the longest holds 371 against 355 in revision A, and chains
+  2, 5 and 8 no longer invert; chain ports and clocks are unchanged. Each added register stands in its chain beside a register of its own leaf, so the chains keep
+  revision A's order by the clock tree;
+* the cells: 292 added against the limit of 300 (240 gates and 25 registers of the change, two leaf clock buffers
+  for added flops, one leaf clock buffer that splits a leaf, 5 hold buffers, and 15 wire and 4 slew buffers of the
+  repair), 39 removed, none of the base's cells moved or resized (``make eco``'s count, ECO 8, ``runs/eco_8.rst``);
+* the clock tree: three added leaf buffers. ``clkbuf_eco_sink_1`` carries the drop counter's 16 flops and
+  ``clkbuf_eco_sink_0`` the expander's ``row_late_q``, each fed like the leaf buffers beside it.
+  ``clkbuf_leaf_eco_split_0`` takes ``u_expand.row_eaxc_q[1]`` from the two-flop leaf ``clknet_leaf_expand_77``,
+  whose clock slew the ECO's route had taken to 58.0 ps at TT (9.5 and 7.2 ps on the two nets after the split).
+  The insertion delays are in the table below. ECO 8's models differ from route 8's by at most 9.3 ps in any
+  figure of the port table (``sts_t*`` clock to output, 433.4 against 424.1 ps; ``flow/port_table.py``), and revision B's budgets are those of revision A.
 
-.. list-table:: Revision B's insertion delays, in ps (``clock_latency.txt`` of its hand-off views, ECO 7)
+.. list-table:: Revision B's insertion delays, in ps (``clock_latency.txt`` of its hand-off views, ECO 8)
    :header-rows: 1
 
    * - Clock
@@ -463,53 +459,54 @@ and reset and configuration sequence. What differs:
      - Latest sink
    * - core_clk
      - SS
-     - 147.3
-     - 193.4
-     - 228.5
+     - 155.0
+     - 221.4
+     - 276.9
    * - mac_clk
      - SS
-     - 132.4
-     - 147.8
-     - 161.0
+     - 129.4
+     - 146.2
+     - 161.9
    * - core_clk
      - TT
-     - 113.0
-     - 150.3
-     - 184.9
+     - 119.4
+     - 172.7
+     - 225.2
    * - mac_clk
      - TT
+     - 98.2
+     - 109.9
+     - 123.0
+   * - core_clk
+     - FF
      - 100.3
-     - 111.4
-     - 121.3
-   * - core_clk
-     - FF
-     - 94.3
-     - 127.7
-     - 162.6
+     - 147.1
+     - 201.4
    * - mac_clk
      - FF
-     - 82.2
-     - 91.3
-     - 100.5
+     - 80.7
+     - 89.8
+     - 101.9
 
-Revision B's figures from sign-off 10 on ECO 7's database (``runs/signoff_10.rst``): setup +14.7 ps at SS on the
-same expander path as revision A; hold +10.1 ps at FF; worst signal slew 274.4 ps at SS; clock slew at most 45.4 ps
-at TT; block power 25.55 mW; static IR drop 0.96% on VDD and 0.95% on VSS, so what is left for the chip is revision
-A's. With the board's BUFx4 on the clock port, ``make tree-report`` gave a register mean of 217.2 ps, a latest
-register of 245.8 ps (limit 350) and a register skew of 54.3 ps at SS. The hand-off netlist read with its SPEF gave
-setup +14.7 ps and hold +32.9 ps at SS in functional mode. ``make handoff`` builds revision B's views into
-``build/handoff/eco`` from the ECO's final database, which took about 6 min on 4 threads for ECO 7. ``make
-idle-power`` gave revision B 0.410 mW in idle against 3.969 mW on the workload (10.34%).
+Revision B's figures from sign-off 11 on ECO 8's database (``runs/signoff_11.rst``): setup +10.8 ps at SS, from
+``u_parse.cfg_address_q[1]`` into the registers unit; hold +10.1 ps at FF; worst signal slew 279.3 ps at SS; clock
+slew at most 55.9 ps at TT; block power 25.58 mW; static IR drop 0.91% on VDD and 0.87% on VSS, so what is left for
+the chip is revision A's. With the board's BUFx4 on the clock port, ``make tree-report`` gave a register mean of
+246.7 ps, a latest register of 290.4 ps (limit 350) and a register skew of 71.6 ps at SS. The hand-off netlist read
+with its SPEF gave setup +10.8 ps and hold +33.7 ps at SS in functional mode. ``make handoff`` builds revision B's
+views into ``build/handoff/eco`` from the ECO's final database, which took about 3 min on 4 threads for ECO 8.
+``make idle-power`` gave revision B 0.418 mW in idle against 4.062 mW on the workload (10.29%).
 
 Open items
 ----------
 
-Both revisions of release 1.2 are signed off. ``signoff run --record`` and then ``signoff run --release`` gave
-``SIGNOFF PASS`` on revision A (route 7's database) and on revision B (ECO 7's database) in sign-off 10
-(``runs/signoff_10.rst``), run in the working checkout at commit 8441e0e. The project's own checks passed on each
-there: the tree report with its chain order, four-state simulation, scan shift simulation, SLVT share, idle power
-and clock gate check (on the bench runs and on the final netlist, with all 95 gate cells watched), and on revision A
-the floorplan check, whose floorplan revision B keeps.
+Both revisions are signed off on main. ``signoff run --record`` gave ``SIGNOFF PASS`` on revision A (route 8's
+database) and on revision B (ECO 8's database) in sign-off 11 (``runs/signoff_11.rst``), run in the working
+checkout. The project's own checks passed on each there: the tree report with its chain order, four-state
+simulation, scan shift simulation, SLVT share, idle power and clock gate check (on the bench runs, at three more
+clock phases, and on the final netlist, with all 95 gate cells watched), and on revision A the floorplan check,
+whose floorplan revision B keeps. ``signoff run --release`` and ``make signoff`` from a clean checkout were not run
+on these databases.
 
 .. list-table::
    :header-rows: 1
@@ -519,29 +516,24 @@ the floorplan check, whose floorplan revision B keeps.
      - Figure (run)
      - Effect on integration
    * - Hold margin
-     - +10.2 ps at FF inside the block in revision A, +10.1 ps in revision B (sign-off 10), against the plan's 6 ps.
-       Release 1.2 repairs scan inputs to their own 10 ps margin; the worst hold path of revision B is a scan input
-       in the registers unit (``u_regs.queue_q[0][93]``).
+     - +9.9 ps at FF inside the block in revision A, +10.1 ps in revision B (sign-off 11), against the plan's
+       6 ps; the worst hold paths are scan inputs.
      - Flat timing at the top can read hold inside a block a few ps worse than the block alone, so the chip's flat
        analysis must cover the block's hold paths.
    * - Setup margin
-     - +13.6 ps at SS in revision A and +14.7 ps in revision B, on the expander's row path (sign-off 10), against
-       +52.6 and +66.3 ps in release 1.1, with the same placement: route 7's global route estimate left that path
-       unsized (``runs/scan_2.rst``).
-     - None at the ports; the path is inside the block.
+     - +41.8 ps at SS in revision A (the recovery of ``core_rst_n``; +69.0 ps on register paths) and +10.8 ps
+       in revision B (``u_parse.cfg_address_q[1]`` into the registers unit, which the change touches)
+       in revision B (sign-off 11).
+     - None at the ports; the paths are inside the block.
+   * - Clock slew
+     - 55.5 ps at TT at ``port_map[74]``'s clock pin in revision A against the limit of 60 ps (sign-off 11).
+     - None at the ports.
    * - SRAM layout
      - The GDS holds empty ``fakeregfile_128x64`` cells.
      - The memory's layout must be merged at the top before DRC and LVS there.
-   * - Release 1.1
-     - Commit 49e6c6e, signed off in sign-off 8; ``make signoff`` from a clean checkout of it rebuilt both revisions
-       to the same databases (SHA-1) and signed both off (sign-off 9). Its scan enable left 1 ps of slew margin on
-       one pin of revision B (319.0 ps at FF), which release 1.2's tree removes (274.4 ps at SS is revision B's
-       worst).
-     - Its views are built by ``make handoff`` at that commit, or on main with ``SMC_SCAN=location`` into
-       ``build/handoff-location``; this note describes it as it stands at commit da46d22.
-   * - Release 1.0
-     - Commit eeaf5f3: ``make signoff`` from its clean checkout rebuilt and signed off both revisions, every own
-       check passing (sign-off 7). It stays buildable at that commit, and on main with ``SMC_TREE=first``, where
-       the limits now hold a power goal that its tree misses (2.976 mW against 2.68 mW, clock power 1).
-     - Its views are built by ``make handoff`` at that commit, or with ``SMC_TREE=first`` into
-       ``build/handoff-first``.
+   * - Releases 1.2, 1.1 and 1.0
+     - Commits 8441e0e, 49e6c6e and eeaf5f3, each signed off at its commit (sign-off 10, 8 and 9, 7). They carry
+       the ingress keep fault and the old extension 6 table (interface specification, C-plane messages and
+       extensions) and a die of 1.585 to 1.
+     - Their views are built by ``make handoff`` at those commits. On main, ``SMC_SCAN=location`` and
+       ``SMC_TREE=first`` take the repaired RTL and the new die and were not built.

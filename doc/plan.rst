@@ -98,7 +98,7 @@ Pipeline and the merge loop
    * - 3
      - The descriptor enters the expander queue, and the window judgment is registered
    * - 4
-     - The expander decodes the ranges and filters into the PRB mask
+     - The expander decodes the ranges and the extension 6 groups, laid out from startPrbc, into the PRB mask
    * - 5
      - The first row and its address are registered
    * - 6

@@ -8,113 +8,112 @@ core through an SRAM FIFO, are expanded into 320-bit PRB rows and merged by read
 every symbol strobe releases a port mask with a one-symbol PA ramp guard. Configuration arrives in band and is
 read back on a status stream. The block is built flat in ASAP7 with eleven 128x64 two-port SRAMs.
 
-![routed layout of revision A, release 1.2: SRAM outlines (FIFO on the west edge, lanes 0 to 4 with set 0 on the north and set 1 on the south edge), standard-cell density in grey, registers coloured by unit (ingress green, FIFO teal, parser purple, expander orange, lanes blue, merge issue red, builder brown, registers pink) and the clock trunk in red from the root through the region gates to each region's driver](runs/layout.png)
+![routed layout of revision A (route 8): SRAM outlines (FIFO on the west edge, lanes 0 to 4 with set 0 on the north and set 1 on the south edge), standard-cell density in grey, registers coloured by unit (ingress green, FIFO teal, parser purple, expander orange, lanes blue, merge issue red, builder brown, registers pink) and the clock trunk in red from the root through the region gates to each region's driver](runs/layout.png)
 
 Revision A, the base, and revision B, the late change built by ECO on revision A's routed database, are both
-**signed off** in release 1.2, whose scan chains follow the clock tree and whose scan enable is a designed buffer
-tree (plan, Scan): `signoff run --release` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` at commit 8441e0e
-(sign-off 10, `runs/signoff_10.rst`), and every one of the project's own checks passed on each. Against release
-1.1 it takes the hold-repair cells from 6,192 to 664 on revision A (5,609 to 68 on scan inputs), the standard-cell
-area from 5,622.3 to 5,230.6 um2 and the worst signal slew from 303.6 to 275.9 ps, with no RTL change. **Release
-1.2 is commit 8441e0e**; `make signoff` from a clean checkout of it has not been run yet (open). Release 1.1 is
-commit 49e6c6e and release 1.0 commit eeaf5f3; both are signed off and rebuild from their commits (sign-off 9 and
-7). See [Status](#status).
+**signed off** on main with the repairs of two RTL faults that releases 1.0 to 1.2 carry (a wrong `ing_tkeep` on a
+beat before the last let the sections after it merge, and extension 6 decoded rbgSize by a table of powers of two
+instead of the O-RAN table), with `scan_en` timed in the shift mode and a die of 1.6:1. `signoff run --record` gave
+`SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 11, `runs/signoff_11.rst`) on route 8 and ECO 8, run in
+the working checkout at commit 718465d (revision B with the [frozen] except list committed with its record), and
+every one of the project's own checks passed on each.
+`make signoff` from a clean checkout of main has not been run (open). Release 1.2 is commit 8441e0e, release 1.1
+commit 49e6c6e and release 1.0 commit eeaf5f3; each was signed off at its commit, and releases 1.1 and 1.0 were
+also rebuilt and signed off from clean checkouts (sign-off 9 and 7), while release 1.2's clean-checkout run was not
+completed. See
+[Status](#status).
 
 ## Targets and results
 
-Release 1.2's revision A is route 7 (`runs/scan_2.rst`, the third attempt at the clock tree stage with chains in the
-tree's order, `make backend` at commit 4347932's flow) and revision B is ECO 7 (`runs/eco_7.rst`, `make eco` on
-route 7's database at commit 0f89161's flow), both judged by `signoff run --record` and `--release` in sign-off 10
-with the own checks run there, unless a row names another run. Release 1.1's figures (route 6, ECO 5, sign-off 8,
-commit 49e6c6e) are in the last column. The SRAM has a typical-only Liberty, so figures that rest on it are
-estimates.
+Revision A is route 8 (`runs/route_8.rst`, `make backend` from an empty build folder) and revision B is ECO 8
+(`runs/eco_8.rst`, `make eco` on route 8's database), both judged by `signoff run --record` in sign-off 11 with the
+own checks run there, unless a row names another run. Release 1.2's figures (route 7, ECO 7, sign-off 10, commit
+8441e0e) are in the last column. The SRAM has a typical-only Liberty, so figures that rest on it are estimates.
 
-| Target | Specification | Revision A | Revision B | Run | Release 1.1 (A / B) |
+| Target | Specification | Revision A | Revision B | Run | Release 1.2 (A / B) |
 |---|---|---|---|---|---|
-| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +13.6 ps worst over modes and corners, at SS in the expander's row path | +14.7 ps, on the same path | sign-off 10 (slack) | +52.6 / +66.3 ps |
-| Hold | 10 ps uncertainty, 6 ps margin at FF by the plan | +10.2 ps worst, at FF | +10.1 ps worst, at FF | sign-off 10 (slack) | +11.1 / +11.6 ps |
-| Shift mode | 100 MHz | met (setup +371.5 ps at SS) | met (setup +368.6 ps at SS) | sign-off 10 (slack) | +412.1 / +411.2 ps |
-| Hold-repair cells | fewer than release 1.1; on scan inputs at least 75% fewer on revision A | 664: 45 between scan flops, 23 at chains' first flops, 235 register to register, 6 SRAM, 355 port (68 on scan inputs, 98.8% fewer); 48.41 um2 | 668: 48 between scan flops, 23 at chains' first flops, 236 register to register, 6 SRAM, 355 port (71 on scan inputs); 48.70 um2 | `make scan-hold` (`runs/scan_2.rst`, `runs/signoff_10.rst`) | 6,192 (5,583 / 26 / 229 / 2 / 352; 5,609 on scan inputs); 451.40 um2 / 6,194 |
-| Standard-cell area | lower than release 1.1 (`cell_area_um2`) | 5,230.6 um2 | 5,260.1 um2 | sign-off 10 (placement) | 5,622.3 / 5,651.5 um2 |
-| Cells | about 48,000 (limit 96,000) | 40,570 synthesized at LANES = 5; 38,470 standard cells routed | 40,652 synthesized; 38,732 routed | sign-off 10 (size), `make slvt-check` | 40,570 / 40,652 synthesized; 43,695 / 43,955 routed |
-| SRAMs | eleven 128x64 two-port | 11 | 11 | sign-off 10 (macros) | 11 |
-| Starting utilization | 54% | 54.00% (core 153.198 x 95.850 um) | the base's floorplan | `make floorplan-check` in sign-off 10 | 54.00% |
-| Aspect ratio | 1.6:1 | 1.598:1 (die 155.358 x 98.010 um) | the same die | `make floorplan-check` in sign-off 10 | 1.598:1 |
-| Merge rate | 112 cycles for a slot of eight 14-symbol sections | 112 (`bench_merge_cycles`) | 112 | sign-off 10 (bench) | 112 |
-| Section to first row write | at most 9 cycles without contention | 8 (`LATENCY_MAX`, window run) | at most 9 (bench check in late_drop and late_merge) | sign-off 10 (bench) | 8 / at most 9 |
-| RTL against the first passing RTL | every output cycle for cycle | 12 of 12 bench runs equal | (revision B is its own RTL) | `make compare-first` in sign-off 10 | 12 of 12 |
-| Scan chains | at most 600 flops, planned 560; in the clock tree's order | 16 chains, at most 355 flops, each chain entering each leaf once; every chain flushed | 16 chains, at most 371 flops, added flops beside a flop of their leaf; every chain flushed | `make scan-sim`, `make tree-report` in sign-off 10 | 355 / 371, by location |
-| SLVT share | at most 28% | 9.2% of cells (3,545 of 38,470) | 9.3% (3,619 of 38,732) | `make slvt-check` in sign-off 10 | 8.1% / 8.2% |
-| Core skew, insertion delay | 80 ps, at most 350 ps; 75 and 345 ps by the plan | 59.2 ps, 246.4 ps at SS | 54.3 ps, 245.8 ps at SS | `make tree-report` in sign-off 10 | 51.7 / 48.7 ps, 242.5 / 240.6 ps |
-| Standard-cell power on the workload, TT | `cell_power_mw` at most 2.68 mW, and no higher than release 1.1 | 2.355 mW | 2.372 mW | sign-off 10 (goals) | 2.362 / 2.377 mW |
-| Standard-cell power, power bench window | at most 4.38 mW, and no higher than release 1.1 | 3.935 mW | 3.969 mW | `make idle-power` in sign-off 10 | 3.947 / 3.977 mW |
-| Idle power | at most 0.50 mW and 15% of full load, and no higher than release 1.1 | 0.408 mW, 10.38% | 0.410 mW, 10.34% | `make idle-power` in sign-off 10 | 0.410 / 0.411 mW |
-| Static IR drop | 2% per rail | 0.96% VDD, 0.95% VSS | 0.96% VDD, 0.95% VSS | sign-off 10 (ir) | 0.96% VDD, 0.95% VSS |
-| Signal layers | M1 to M7, M8 and M9 for power | none above M7 | none above M7 | sign-off 10 (routing) | the same |
-| Routing, DRC, LVS | no marker, no class of error beyond a stock block's, every pin on its net | routing, drc, lvs, grid, macros, placement pass | the same checks pass, and frozen | sign-off 10 | pass |
-| Slew | Liberty's 320 ps; at most 288 ps at every corner by release 1.2's target | worst 275.9 ps at SS, 235.8 at TT, 234.9 at FF | worst 274.4 ps at SS, 213.5 at TT, 213.9 at FF | sign-off 10 (electrical) | 303.6 / 319.0 ps |
-| Scan enable slew | a designed tree | worst 170.6 ps at SS, 132.5 at TT, 117.0 at FF | worst 197.0 ps at SS, 153.9 at TT, 138.5 at FF, on an added flop | `make scan-hold` | 295.8 ps at FF (A) |
-| Clock slew | 60 ps at TT | no pin over, worst 48.8 ps | no pin over, worst 45.4 ps | sign-off 10 (clocks) | 41.5 / 42.2 ps |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | 100% of lines, 99.1% of branches | sign-off 10 (coverage) | the same |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | 86.7% (26 of 30), 85% (17 of 20) | sign-off 10 (mutants) | the same |
-| ECO size | at most 300 cells added, resized or moved | not applicable | 297 added, none resized or moved, 35 removed | sign-off 10 (goals), `make eco` count | 297 added, 37 removed |
-| Power on the workload, TT | reported, no bound | 25.53 mW | 25.55 mW | sign-off 10 (power) | 25.54 / 25.56 mW |
+| Setup, functional mode | 800 MHz core, 390.625 MHz MAC, 5% OCV | +41.8 ps worst over modes and corners, at SS, the recovery of `core_rst_n` at its synchronizer; +69.0 ps on register paths | +10.8 ps, at SS, from `u_parse.cfg_address_q[1]` into the registers unit | sign-off 11 (slack) | +13.6 / +14.7 ps |
+| Hold | 10 ps uncertainty, 6 ps margin at FF by the plan | +9.9 ps worst, at FF, on a scan input in lane 4 | +10.1 ps worst, at FF, on a scan input | sign-off 11 (slack) | +10.2 / +10.1 ps |
+| Shift mode | 100 MHz, `scan_en` timed from its input delay | met (setup +339.2 ps at SS, hold +9.9 ps at FF) | met (setup +337.2 ps at SS, hold +10.1 ps at FF) | sign-off 11 (slack) | +371.5 / +368.6 ps, `scan_en` untimed |
+| Hold-repair cells | fewer than release 1.1 (6,192 / 6,194); on scan inputs at least 75% fewer on revision A (5,609) | 714: 38 between scan flops, 26 at chains' first flops, 289 register to register, 5 SRAM, 356 port (64 on scan inputs, 98.9% fewer); 52.05 um2 | 719: 41 between scan flops, 26 at chains' first flops, 291 register to register, 5 SRAM, 356 port (67 on scan inputs); 52.42 um2 | `make scan-hold` (`runs/signoff_11.rst`) | 664 / 668 |
+| Standard-cell area (`cell_area_um2`) | reported | 5,387.0 um2 | 5,416 um2 | sign-off 11 (placement) | 5,230.6 / 5,260.1 um2 |
+| Cells | about 48,000 (limit 96,000) | 42,102 synthesized at LANES = 5; 40,183 standard cells routed | 42,110 synthesized; 40,436 routed | sign-off 11 (size), `make slvt-check` | 40,570 / 40,652 synthesized; 38,470 / 38,732 routed |
+| SRAMs | eleven 128x64 two-port | 11 | 11 | sign-off 11 (macros) | 11 |
+| Starting utilization | 54% at RTL freeze | 54.00% by the frozen netlist (core 154.062 x 95.310 um); the repaired netlist fills 55.05% | the base's floorplan | `make floorplan-check` | 54.00% |
+| Aspect ratio | 1.6:1 | 1.603:1, die 156.222 x 97.470 um (15,227.0 um2) | the same die | `make floorplan-check`, sign-off 11 (goals) | 1.585:1, die 155.358 x 98.010 um |
+| Merge rate | 112 cycles for a slot of eight 14-symbol sections | 112 (`bench_merge_cycles`) | 112 | sign-off 11 (bench) | 112 |
+| Section to first row write | at most 9 cycles without contention | 8 (`LATENCY_MAX`, window run) | at most 9 (bench check in late_drop and late_merge) | sign-off 11 (bench) | 8 / at most 9 |
+| RTL against the first passing RTL | every output cycle for cycle | 12 of 12 bench runs equal, with the two repairs applied to the first RTL | (revision B is its own RTL) | `make compare-first` | 12 of 12 |
+| Scan chains | at most 600 flops, planned 560; in the clock tree's order | 16 chains, at most 355 flops, each chain entering each leaf once; every chain flushed | 16 chains, at most 371 flops, added flops beside a flop of their leaf; every chain flushed | `make scan-sim`, `make tree-report` | 355 / 371 |
+| SLVT share | at most 28% | 9.3% of cells (3,721 of 40,183) | 9.3% (3,769 of 40,436) | `make slvt-check` | 9.2% / 9.3% |
+| Core skew, insertion delay | 80 ps, at most 350 ps; 75 and 345 ps by the plan | 70.7 ps, 288.8 ps at SS | 71.6 ps, 290.4 ps at SS | `make tree-report` | 59.2 / 54.3 ps, 246.4 / 245.8 ps |
+| Standard-cell power on the workload, TT | `cell_power_mw` at most 2.68 mW | 2.376 mW | 2.397 mW | sign-off 11 (goals) | 2.355 / 2.372 mW |
+| Standard-cell power, power bench window | at most 4.38 mW | 4.021 mW | 4.062 mW | `make idle-power` | 3.935 / 3.969 mW |
+| Idle power | at most 0.50 mW and 15% of full load | 0.416 mW, 10.35% | 0.418 mW, 10.29% | `make idle-power` | 0.408 / 0.410 mW |
+| Static IR drop | 2% per rail | 0.91% VDD, 0.87% VSS | 0.91% VDD, 0.87% VSS | sign-off 11 (ir) | 0.96% VDD, 0.95% VSS |
+| Signal layers | M1 to M7, M8 and M9 for power | none above M7 | none above M7 | sign-off 11 (routing) | the same |
+| Routing, DRC, LVS | no marker, no class of error beyond a stock block's, every pin on its net | routing, drc, lvs, grid, macros, placement pass | the same checks pass, and frozen | sign-off 11 | pass |
+| Slew | Liberty's 320 ps; at most 288 ps at every corner by release 1.2's target | worst 278.7 ps at SS, 259.5 at TT, 263.7 at FF | worst 279.3 ps at SS, 252.5 at TT, 256.8 at FF | sign-off 11 (electrical) | 275.9 / 274.4 ps |
+| Scan enable slew | a designed tree | worst 140.3 ps at SS, 112.1 at TT, 102.1 at FF | worst 191.4 ps at SS, 141.0 at TT, 121.2 at FF, on an added flop | `make scan-hold` | 170.6 / 197.0 ps at SS |
+| Clock slew | 60 ps at TT | no pin over, worst 55.5 ps (`port_map[74]`) | no pin over, worst 55.9 ps (`port_map[74]`) | sign-off 11 (clocks) | 48.8 / 45.4 ps |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | 99.8% of lines, 98.9% of branches | sign-off 11 (coverage) | 100% / 99.3% and 99.1% |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | 86.7% (26 of 30), 85% (17 of 20) | sign-off 11 (mutants) | 90% / 86.7%, 85% |
+| ECO size | at most 300 cells added, resized or moved | not applicable | 292 added, none resized or moved, 39 removed | sign-off 11 (goals), `make eco` count | 297 added, 35 removed |
+| Power on the workload, TT | reported, no bound | 25.55 mW | 25.58 mW | sign-off 11 (power) | 25.53 / 25.55 mW |
 
 ## Status
 
-**Release 1.2** (commit 8441e0e) changes the scan implementation and nothing else of the design: `rtl/`, the
-constraints, the floorplan and the placement are release 1.1's. It is built by `SMC_SCAN=tree`, now the default
-(plan, Scan):
+Main carries release 1.2's implementation with five changes, laid out once on both revisions (route 8, ECO 8):
 
-- Measured first on route 6 (`runs/scan_hold_1.rst`, `make scan-hold`): 6,192 hold cells, 5,609 of them on scan
-  inputs, from chains by location that crossed 3,013 times between leaves (skew up to 51.5 ps at FF) and from a hold
-  margin above what a same-leaf pair needs; scan enable branches of about 80 pins behind 70 to 90 um of wire.
-- The chains are stitched again at the clock tree stage from the built tree: each leaf's flops together, the
-  leaves of a branch and the branches of a region by arrival, each region turned by cost. `make tree-report` checks
-  that each chain enters each of its leaves once and lists every crossing with its skew. Scan inputs are repaired
-  to their own 10 ps hold margin after the functional paths. No lock-up latch is used.
-- `scan_en` is a buffer tree of its own, with load and reach per level derived in the plan, built before the clock
-  tree and held from later repair; a driver one size up after the route repair takes any pin above 280 ps.
-- Three attempts at the clock tree stage are recorded (`runs/scan_2.rst`); the third was routed as route 7 and is
-  revision A.
-- Revision B is ECO 7 (`runs/eco_7.rst`): the same cone step as release 1.1's ECO (256 gates, 25 registers; the
-  31 gates that the region netlist needs beyond release 1.0's are traced to the registers' read-data patch,
-  `runs/eco_6.rst`), the added flops on leaf nets of their clock gate and stitched beside a flop of their leaf,
-  and a clock slew round that split one leaf net which the ECO's route had taken to 62.7 ps at TT. The count stays
-  297 of 300; the new base does not change it.
+- Ingress: a wrong `ing_tkeep` on a beat before the last now ends the message in the FIFO at that beat's word, so
+  only the sections that end before it stay accepted (interface specification, C-plane messages). Releases 1.0 to
+  1.2 held the fault until the last word and merged the sections in between.
+- Extension 6: rbgSize follows the O-RAN table, codes 1 to 7 giving groups of 1, 2, 3, 4, 6, 8 and 16 PRBs, and
+  only code 0 is malformed. The expander lays the mask out from startPrbc in its decode stage, which keeps the
+  pipeline's depth and met 800 MHz (+69.0 ps on register paths); synthesis grew from 40,570 to 42,102 cells.
+  The reference model, the specification, revision B's patches and the first RTL that `make compare-first` builds
+  take the same repairs. The locked test cases hold cases for both faults: the formats, forward, interleave,
+  random and restart runs fail on release 1.2's RTL and pass on main's.
+- The clock gate rules know each gate's clock from its first edge; `make gate-check` also runs three clock phases
+  that failed before, and still fails on scratch copies of bad gates.
+- The shift mode leaves `scan_en` free, so its input delay times the scan enable tree to every SE pin and clock
+  gate test enable, and the capture paths are timed at the shift clock as well. The hand-off read-back then needs
+  no changed Liberty: a clock reaches all 5,628 register clock pins in shift.
+- The die is derived at 1.6:1 from the frozen netlist's area, 156.222 by 97.470 um (1.603:1), with the die area
+  goal kept (15,227 um2). Releases 1.0 to 1.2 took 1.6:1 on the core and had a die of 1.585:1.
 
-`signoff run --record` and then `--release` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 10,
-`runs/signoff_10.rst`), and every own check passed on both: floorplan check (revision A), tree report with the
-chain order, four-state simulation, scan shift simulation, SLVT share, idle power and the clock gate check, and
-`make compare-first` (12 of 12). `make handoff` built both revisions' views and read them back; the integration
-note (`doc/integration.rst`) describes release 1.2's chains, scan enable tree, hold repair, power and open items.
-`make signoff` from a clean checkout of the release commit, which takes about six hours on this machine, has not
-been run on it yet and is open.
+Two flow changes were needed on the new layout. The route repair's incremental route stopped on a pin without an
+access point (DRT-1231); it now lists that pin's net and starts again with the net taken up. Revision B's synthesis
+named each lane's partial sums flat where the base named them by row; the ECO's cone step now pairs such registers,
+which left the change at 240 gates and 25 registers (`runs/route_8.rst`, `runs/eco_8.rst`).
 
-Every target of release 1.2's job is met on both revisions against release 1.1 (route 6, ECO 5, sign-off 8):
-hold cells on scan inputs 98.8% fewer on revision A, hold cells in all and standard-cell area lower, standard-cell
-power, workload and idle power no higher, worst signal slew below 288 ps at every corner, and every target of
-release 1.1 with the plan's margins. Setup is met with less margin than in release 1.1 (+13.6 against +52.6 ps on
-revision A): route 6's global route estimate read -63.2 ps on the expander's row path and its repair sized two
-cells there, while route 7's read +33.2 ps and sized nothing; the flow repairs setup to a margin of 0.
+`signoff run --record` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 11). The project's own
+checks passed on both: floorplan check (revision A), tree report with the chain order, four-state simulation,
+scan shift simulation, SLVT share, idle power and the clock gate check; `make compare-first` passed 12 of 12.
+`make handoff` built both revisions' views and read them back; the integration note (`doc/integration.rst`) gives
+their figures. `make signoff` from a clean checkout of main has not been run and is open (the stages of this session
+took about four hours of runs); `signoff run --release` was not run on these databases either.
 
-Release 1.1 (commit 49e6c6e) and release 1.0 (commit eeaf5f3) stay buildable and signed off from their commits:
-`make signoff` from a clean checkout of each rebuilt both revisions and signed both off (sign-off 9 and 7). On
-main, `SMC_SCAN=location` builds release 1.1's chains by location in `build/backend`, `build/eco` and
-`build/handoff-location` with `signoff/smc-eco.toml`, and `SMC_TREE=first` release 1.0's tree (with its chains by
-location); `runs/signoff.csv` holds release 1.2's figures, so only the release commits reproduce the older
-records. The items listed in the integration note's open items (SRAM layout, hold margin at the top) are for the
-chip.
+Against release 1.2, revision A's setup margin rose from +13.6 to +41.8 ps, and route 7's worst path (the
+expander's row stage) is no longer the worst; the cell area rose by 156 um2, the insertion delay by 42 ps and the
+clock slew by 6.7 ps at TT. These were not traced stage by stage against route 7. Revision B's setup margin is
++10.8 ps, on the path from `u_parse.cfg_address_q[1]` into the registers unit, which the change touches: the ECO's
+route left it at -6.1 ps and the repair round's sizing on the change's cells took it positive (`runs/eco_8.rst`).
+Revision B counts 292 cells of the 300 allowed.
 
-Weaknesses, listed and left as they are: revision B's count of 297 leaves 3 cells of room below the bound of 300.
-Setup margin at SS is 13.6 ps on revision A. The ECO's edit round takes up every signal wire, and the router also
-reroutes clock wires that stand in its way; the clock slew round catches a leaf net that this takes above 57 ps at
-TT, but wires of other nets change too (release 1.1's ECO 5 raised a scan enable pin's slew from 295.8 to 319.0 ps
-at FF that way). The chain order does not weigh a port register's output: `mask_ports[0]`'s register now also drives
-a scan input about 60 um away, and its clock to output rose from 350.9 to 420.9 ps (budget 650 ps; integration note,
-Ports). Revision B hangs each added flop on its chain neighbour's scan enable leaf, so the drop counter's first
-flop, about 39 um from that neighbour, has revision B's worst scan enable slew, 197.0 ps at SS
-(`runs/signoff_10.rst`).
+The options that built the older releases stay in the tree: `SMC_SCAN=location` (release 1.1's chains by location,
+`signoff/smc-eco.toml`, `design-eco.json`) and `SMC_TREE=first` (release 1.0's tree, `design-first.json`,
+`design-eco-first.json`). On main they now take the repaired RTL and the new die, and neither was built or signed off
+on main; they reproduce releases 1.1 and 1.0 at commits 49e6c6e and eeaf5f3, where `make signoff` from a clean
+checkout rebuilt and signed off both revisions (sign-off 9 and 7). Release 1.2 builds at commit 8441e0e, where it
+was signed off (sign-off 10).
+
+Weaknesses, listed and left as they are: revision B's setup margin is +10.8 ps at SS. Hold margin at FF is +9.9 ps
+on revision A and +10.1 ps on revision B, 4 ps above the plan's 6 ps. The clock slew of `port_map[74]`, 55.5 ps at TT, leaves 4.5 ps to the limit. The ECO's edit round takes up every signal
+wire, and the router also reroutes clock wires that stand in its way; the clock slew round catches a leaf net that
+this takes above 57 ps at TT, but wires of other nets change too. The port models' setup of `ing_*` and `tim_*`
+rose by 114 and 73 ps against route 7 (within their budgets), which was not traced. The chain order does not weigh
+a port register's output.
 
 ## Layout of the repository
 
@@ -134,7 +133,7 @@ flop, about 39 um from that neighbour, has revision B's worst scan enable slew, 
 | `tests/assertions/` | The clock gate rules of the interface specification as assertions bound into every gate cell |
 | `sdc/` | Constraints by mode (`func`, `shift`) |
 | `flow/` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing and hand-off scripts |
-| `signoff/` | Sign-off configuration, the specification's limits and the open items |
+| `signoff/` | Sign-off configuration and the specification's limits; `tb/pending` holds the open items |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Tools
@@ -155,12 +154,12 @@ with the ASAP7 platform (`$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout and
 | `make signoff` | Every stage from a clean checkout to GDS and revision B's ECO, then sign-off of both revisions and the project's own checks on each; `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
 | `make eco`, `make eco-bench` | Revision B by ECO on revision A's final database, with its count of changed cells; revision B's bench on its patched RTL |
 | `make route-repair` | The post-route repair of slew, capacitance and hold on the routed database, with its incremental route; the final stage takes its output |
-| `make gate-check` | The clock gate rules of the interface specification, with a probe in every gate cell, on the RTL; with `ODB=` or `NETLIST=` also on that netlist, failing unless every gate cell of it is watched |
+| `make gate-check` | The clock gate rules of the interface specification, with a probe in every gate cell, on the RTL, with the bench's clock phases and three others; with `ODB=` or `NETLIST=` also on that netlist, failing unless every gate cell of it is watched |
 | `make clock-breakdown` | The clock network's power by kind of cell, from the activity of the last `make idle-power` runs |
 | `make first-rtl` | Release 1.0's RTL folder (`build/rtl-first`: `rtl/` with `rtl/first/`'s package) for the checks that take an RTL folder |
-| `SMC_TREE=first` | On the flow, ECO, hand-off and sign-off targets: release 1.0's tree (RTL with `RegionGates` clear, the tree builder's tree of `flow/clock_first.tcl`) in folders of its own (`build/flow/smc-first`, `build/backend-first`, `build/eco-first`, `build/handoff-first`); the default is the region tree. The checks take that build's database and RTL folder by `ODB=`, `POWER_ODB=`, `XCHECK_RTL=` and the like |
-| `SMC_SCAN=location` | On the flow, ECO, hand-off and sign-off targets: release 1.1's chains by location and scan enable by repair, in `build/backend`, `build/eco` and `build/handoff-location` with `signoff/smc-eco.toml`; the default `SMC_SCAN=tree` (release 1.2) builds in `build/backend-scan` and `build/eco-scan` with `signoff/smc-eco-scan.toml` |
-| `make scan-hold` | Hold-repair cells by stage and path kind, with area and power, scan-input pairs by clock relation and the scan enable per branch and corner (`flow/scan_hold.tcl`, `flow/scan_hold.py`) |
+| `SMC_TREE=first` | On the flow, ECO, hand-off and sign-off targets: release 1.0's tree (RTL with `RegionGates` clear, the tree builder's tree of `flow/clock_first.tcl`) in folders of its own (`build/flow/smc-first`, `build/backend-first`, `build/eco-first`, `build/handoff-first`); the default is the region tree. The checks take that build's database and RTL folder by `ODB=`, `POWER_ODB=`, `XCHECK_RTL=` and the like. Not built on main since the RTL repairs and the new die; release 1.0 runs at commit eeaf5f3 |
+| `SMC_SCAN=location` | On the flow, ECO, hand-off and sign-off targets: release 1.1's chains by location and scan enable by repair, in `build/backend`, `build/eco` and `build/handoff-location` with `signoff/smc-eco.toml`; the default `SMC_SCAN=tree` builds in `build/backend-scan` and `build/eco-scan` with `signoff/smc-eco-scan.toml`. Not built on main since the RTL repairs and the new die; release 1.1 runs at commit 49e6c6e |
+| `make scan-hold` | Hold-repair cells by stage and path kind, with area and power, scan-input pairs by clock relation and the scan enable per branch and corner (`flow/scan_hold.tcl`, `flow/scan_hold.py`); give `POWER_ODB=` the database under count, whose workload activity it takes |
 | `make stage-check` | Setup and hold of one stage's database in both modes at SS, TT and FF, a session each |
 | `make layout-picture` | The layout picture of `runs/layout.png` from the final GDS and DEF |
 | `make eco-frozen-update` | Rewrites revision B's [frozen] except list from the ECO's cell count and clock slew round |
