@@ -16,6 +16,7 @@ include flow/scan_hold.mk
 include flow/eco.mk
 include eco/eco.mk
 include tests/compare/compare.mk
+include tests/probes/probes.mk
 include tests/checks.mk
 include tests/power/power.mk
 
@@ -32,7 +33,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
 # the function checks and the flow run side by side: about 25 minutes on 15 cores
-ci: lock model-test cases-check
+ci: lock model-test cases-check keep-class
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 
 ci-function:

@@ -500,13 +500,12 @@ views into ``build/handoff/eco`` from the ECO's final database, which took about
 Open items
 ----------
 
-Both revisions are signed off on main. ``signoff run --record`` gave ``SIGNOFF PASS`` on revision A (route 8's
-database) and on revision B (ECO 8's database) in sign-off 11 (``runs/signoff_11.rst``), run in the working
-checkout. The project's own checks passed on each there: the tree report with its chain order, four-state
+Both revisions are signed off with the RTL of commit fce313e. ``signoff run --record`` and then ``signoff run
+--release`` gave ``SIGNOFF PASS`` on revision A (route 8's database) and on revision B (ECO 8's database) in
+sign-off 11 (``runs/signoff_11.rst``), run in the working checkout. The project's own checks passed on each there: the tree report with its chain order, four-state
 simulation, scan shift simulation, SLVT share, idle power and clock gate check (on the bench runs, at three more
 clock phases, and on the final netlist, with all 95 gate cells watched), and on revision A the floorplan check,
-whose floorplan revision B keeps. ``signoff run --release`` and ``make signoff`` from a clean checkout were not run
-on these databases.
+whose floorplan revision B keeps. ``make signoff`` from a clean checkout was not run on these databases.
 
 .. list-table::
    :header-rows: 1
@@ -528,6 +527,12 @@ on these databases.
    * - Clock slew
      - 55.5 ps at TT at ``port_map[74]``'s clock pin in revision A against the limit of 60 ps (sign-off 11).
      - None at the ports.
+   * - Keep fault class order
+     - The views hold the RTL of commit fce313e, which counts a message with a wrong ``ing_tkeep`` on its first or
+       second beat as malformed even where its type, eAxC or direction puts it in another class first
+       (``runs/keep_class_1.rst``). The RTL at the head of main mends that and is not laid out yet.
+     - ``MSG_OTHER``, ``MSG_UNKNOWN_EAXC`` and ``SEQ_GAPS`` can read low for such messages until new views are
+       built; nothing else at the ports changes.
    * - SRAM layout
      - The GDS holds empty ``fakeregfile_128x64`` cells.
      - The memory's layout must be merged at the top before DRC and LVS there.

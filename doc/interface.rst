@@ -628,9 +628,9 @@ MAC reset alone
 The MAC reset is synchronized to ``mac_clk`` before it acts, so ``ing_tready`` falls at a MAC clock edge, two to
 three MAC cycles after ``mac_rst_n`` falls, and the MAC side logic is reset one cycle later. Beats accepted before
 ``ing_tready`` falls belong to the message in progress. If a message was in progress, the MAC side ends it with one
-added FIFO word that carries an abort flag. The parser drops the message without decoding that word and counts it
-in ``MSG_MALFORMED``, unless the message has already been counted. Sections of that message that arrived before the abort stay accepted. Complete messages in
-the FIFO are kept and parsed normally. One FIFO entry is reserved for the abort word. ``ing_tready`` rises again
+added FIFO word that carries an abort flag. The parser drops the message and counts it in ``MSG_MALFORMED``, unless
+the message has already been counted. Sections of that message that arrived before the abort stay accepted. Complete
+messages in the FIFO are kept and parsed normally. One FIFO entry is reserved for the abort word. ``ing_tready`` rises again
 within 4 MAC cycles after ``mac_rst_n`` rises, and a beat offered in the first cycle in which it is high is accepted
 as the first beat of a new message.
 

@@ -74,7 +74,8 @@ module smc_ing_write (
   // fifo write port
   assign write_enable = store | abort;
   assign write_address = write_pointer_q[6:0];
-  assign write_data = ing_tdata;
+  // The abort word reads as a downlink type 1 header half, so a message cut after its first word counts as malformed
+  assign write_data = abort ? 64'h0000_0100_0000_0080 : ing_tdata;
   assign write_gray = write_gray_q;
   assign write_clear = flush_seen_q;
 

@@ -368,10 +368,12 @@ module smc_parse (
 
   assign config_header_ok = hi_present & ~last & (payload_size == 16'd12) & ((opcode == 8'd1) | (opcode == 8'd2));
 
-  assign header_malformed = abort_word | ~revision_ok | (type_cplane & (~hi_present | (entry_hit & last)))
+  // A word with the fault flag is judged by its own data first, since a wrong ing_tkeep is the lowest class; an
+  // abort word is never a message's first word, and its data is a downlink type 1 header half.
+  assign header_malformed = ~revision_ok | (type_cplane & (~hi_present | (entry_hit & last)))
                             | (type_config & ~config_header_ok);
-  assign header_other = ~abort_word & revision_ok & ~type_cplane & ~type_config;
-  assign header_unknown = ~abort_word & revision_ok & type_cplane & hi_present & ~entry_hit;
+  assign header_other = revision_ok & ~type_cplane & ~type_config;
+  assign header_unknown = revision_ok & type_cplane & hi_present & ~entry_hit;
   assign header_drop = header_malformed | header_other | header_unknown;
 
   // C-plane word
@@ -383,7 +385,7 @@ module smc_parse (
   assign section_total = unit_value[1][31:24];
   assign section_type = unit_value[1][23:16];
 
-  assign cplane_other = ~abort_word & (uplink | (hi_present & (section_type != 8'd1) & (section_type != 8'd3)));
+  assign cplane_other = uplink | (hi_present & (section_type != 8'd1) & (section_type != 8'd3));
   assign cplane_malformed = ~cplane_other & (abort_word | ~hi_present | last | (start_symbol_field > 6'd13)
                                              | (subframe_field > 4'd9) | (slot_field > 6'd1)
                                              | (section_total == 8'd0));
@@ -824,7 +826,7 @@ module smc_parse (
       seq_entry_q <= 3'd0;
       seq_id_q <= 8'd0;
     end else begin
-      seq_check_q <= consume & in_header & ~abort_word & revision_ok & type_cplane & hi_present & entry_hit;
+      seq_check_q <= consume & in_header & revision_ok & type_cplane & hi_present & entry_hit;
       seq_entry_q <= entry_index;
       seq_id_q <= unit_value[1][15:8];
     end

@@ -441,7 +441,7 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - as route 8 with the change; three added leaf buffers (two for added flops, one split)
      - eco_8
-   * - Sign-off 11: route 8 and ECO 8, ``signoff run --record``
+   * - Sign-off 11: route 8 and ECO 8, ``signoff run --record`` and then ``--release`` at fce313e
      - ``SIGNOFF PASS smc-base`` and ``SIGNOFF PASS smc-eco``; every own check passed on both
      - +41.8 / +10.8 (SS, sign-off)
      - 0
@@ -450,3 +450,13 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - 5,387.0 / 5,416.0 (sign-off cell area); 714 / 719 hold cells
      - signoff_11
+   * - Keep class 1: the class order of a keep fault in the first two beats (``make keep-class``, bench only)
+     - fails on the RTL of fce313e (route 8, ECO 8); passes on the parser fix at the head of main, which is not laid
+       out
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not synthesized
+     - keep_class_1

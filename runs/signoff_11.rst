@@ -23,7 +23,14 @@ beside this record::
    timed_endpoints=30476 exceptions=16 excepted_endpoints=86 max_delays_ns=1 cell_power_mw=2.3966 eco_cells=292
    SIGNOFF PASS smc-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` took their figures. ``signoff run --release`` was not run on these databases.
+``runs/signoff.csv`` took their figures. Then ``signoff run signoff/smc.toml -j 7 --release --out
+build/signoff/base-release`` and ``signoff run signoff/smc-eco-scan.toml -j 7 --release --out
+build/signoff/eco-release``, side by side at commit fce313e, gave the same figures and::
+
+   SIGNOFF PASS smc-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS smc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check passing (17 and 18 items).
 
 .. list-table:: Sign-off figures against release 1.2 (sign-off 10)
    :header-rows: 1
@@ -124,4 +131,7 @@ and hold +32.7 ps in shift, with a clock at all 5,628 register clock pins in bot
 +33.7 ps at SS in functional mode, setup +337.2 ps in shift, a clock at all 5,653 register clock pins. Revision B's
 models differ from revision A's by at most 9.3 ps in any figure of the port table (``sts_t*`` clock to output).
 
-Not run: ``make signoff`` from a clean checkout, and ``signoff run --release``.
+Not run: ``make signoff`` from a clean checkout.
+
+After this sign-off, ``make keep-class`` found a class-order fault of the keep repair in these databases' RTL
+(``runs/keep_class_1.rst``); its mend in the RTL at the head of main is not laid out.

@@ -10,11 +10,20 @@ read back on a status stream. The block is built flat in ASAP7 with eleven 128x6
 
 ![routed layout of revision A (route 8): SRAM outlines (FIFO on the west edge, lanes 0 to 4 with set 0 on the north and set 1 on the south edge), standard-cell density in grey, registers coloured by unit (ingress green, FIFO teal, parser purple, expander orange, lanes blue, merge issue red, builder brown, registers pink) and the clock trunk in red from the root through the region gates to each region's driver](runs/layout.png)
 
+**Main's RTL is ahead of its layout.** After sign-off 11, a test written from the specification's class order
+(`make keep-class`) found that the keep repair counted a message with a wrong `ing_tkeep` on its first or second beat
+as malformed even where its type, eAxC or direction put it in another class first. The RTL at the head of main
+mends that (the parser judges a keep-faulty word's own data, and the abort word after a MAC reset carries a
+downlink type 1 header half), and passes every bench run and `make keep-class`, but it has not been laid out or
+signed off: both revisions must be built and signed off again (open). The layout, figures and views below are those
+of the RTL at commit fce313e.
+
 Revision A, the base, and revision B, the late change built by ECO on revision A's routed database, are both
-**signed off** on main with the repairs of two RTL faults that releases 1.0 to 1.2 carry (a wrong `ing_tkeep` on a
+**signed off** at commit fce313e with the repairs of two RTL faults that releases 1.0 to 1.2 carry (a wrong `ing_tkeep` on a
 beat before the last let the sections after it merge, and extension 6 decoded rbgSize by a table of powers of two
-instead of the O-RAN table), with `scan_en` timed in the shift mode and a die of 1.6:1. `signoff run --record` gave
-`SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 11, `runs/signoff_11.rst`) on route 8 and ECO 8, run in
+instead of the O-RAN table), with `scan_en` timed in the shift mode and a die of 1.6:1. `signoff run --record` and
+then `signoff run --release` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 11,
+`runs/signoff_11.rst`) on route 8 and ECO 8, run in
 the working checkout at commit 718465d (revision B with the [frozen] except list committed with its record), and
 every one of the project's own checks passed on each.
 `make signoff` from a clean checkout of main has not been run (open). Release 1.2 is commit 8441e0e, release 1.1
@@ -87,12 +96,13 @@ access point (DRT-1231); it now lists that pin's net and starts again with the n
 named each lane's partial sums flat where the base named them by row; the ECO's cone step now pairs such registers,
 which left the change at 240 gates and 25 registers (`runs/route_8.rst`, `runs/eco_8.rst`).
 
-`signoff run --record` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 11). The project's own
+`signoff run --record` and then `--release` gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (sign-off 11),
+on the RTL of commit fce313e. The project's own
 checks passed on both: floorplan check (revision A), tree report with the chain order, four-state simulation,
 scan shift simulation, SLVT share, idle power and the clock gate check; `make compare-first` passed 12 of 12.
 `make handoff` built both revisions' views and read them back; the integration note (`doc/integration.rst`) gives
-their figures. `make signoff` from a clean checkout of main has not been run and is open (the stages of this session
-took about four hours of runs); `signoff run --release` was not run on these databases either.
+their figures. `make signoff` from a clean checkout has not been run and is open (the stages of this session
+took about four hours of runs).
 
 Against release 1.2, revision A's setup margin rose from +13.6 to +41.8 ps, and route 7's worst path (the
 expander's row stage) is no longer the worst; the cell area rose by 156 um2, the insertion delay by 42 ps and the
@@ -107,6 +117,13 @@ The options that built the older releases stay in the tree: `SMC_SCAN=location` 
 on main; they reproduce releases 1.1 and 1.0 at commits 49e6c6e and eeaf5f3, where `make signoff` from a clean
 checkout rebuilt and signed off both revisions (sign-off 9 and 7). Release 1.2 builds at commit 8441e0e, where it
 was signed off (sign-off 10).
+
+Open, beyond the clean-checkout run: the class order of a keep fault in a message's first two beats. Sign-off 11's
+layout (RTL of commit fce313e) counts such a message as malformed; the parser then judged a word with the fault flag
+as an abort word, whose data it does not decode. The RTL at the head of main judges the word's own data first and
+makes the abort word's data classify as malformed, which `make keep-class` checks (it fails on fce313e's RTL:
+`MSG_OTHER` 0 against 2, `MSG_UNKNOWN_EAXC` 0 against 1), with every bench run, revision B's bench and `make
+compare-first` passing. A new layout of both revisions and their sign-off are needed (`runs/keep_class_1.rst`).
 
 Weaknesses, listed and left as they are: revision B's setup margin is +10.8 ps at SS. Hold margin at FF is +9.9 ps
 on revision A and +10.1 ps on revision B, 4 ps above the plan's 6 ps. The clock slew of `port_map[74]`, 55.5 ps at TT, leaves 4.5 ps to the limit. The ECO's edit round takes up every signal
@@ -128,6 +145,7 @@ a port register's output.
 | `tests/cases/` | Stimulus and expected results of each bench run, generated by `tests/cases/gen_cases.py` and the model |
 | `tb/` | Self-checking top-level testbench (Verilator) |
 | `tests/compare/` | Cycle-for-cycle comparison with the first passing RTL |
+| `tests/probes/` | The keep-class run's stimulus generator and make fragment |
 | `tests/xcheck/`, `tests/scan/`, `tests/slvt/`, `tests/gates/` | Four-state simulation, scan shift simulation, SLVT share, clock gate rules |
 | `eco/` | Revision B's RTL and bench patches, the patch points kept by name, and the make fragment that applies them to a copy and runs its bench |
 | `tests/assertions/` | The clock gate rules of the interface specification as assertions bound into every gate cell |
@@ -146,9 +164,10 @@ with the ASAP7 platform (`$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: lock, model test, cases, design, bench and mutants, the flow through placement with its checks, and the early sign-off run |
+| `make ci` | The test command, run by `.ci/run`: lock, model test, cases, the keep-class run, design, bench and mutants, the flow through placement with its checks, and the early sign-off run |
 | `make bench` | Every bench run in Verilator, with times |
-| `make compare-first` | Every output of every bench run, cycle for cycle, against the first passing RTL |
+| `make compare-first` | Every output of every bench run, cycle for cycle, against the first passing RTL with the later repairs applied |
+| `make keep-class` | Messages with a wrong `ing_tkeep` on a beat that the class order judges before the fault, generated with the cases' helpers and run on the bench against the model |
 | `make xcheck`, `make scan-sim`, `make slvt-check` | The project's own checks |
 | `make place`, `make backend` | The flow to placement, and on to the routed GDS |
 | `make signoff` | Every stage from a clean checkout to GDS and revision B's ECO, then sign-off of both revisions and the project's own checks on each; `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
