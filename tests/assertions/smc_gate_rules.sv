@@ -93,6 +93,38 @@ module smc_gate_rules (
   no_lost_edge: assert property (@(posedge smc.core_clk)
     !edge_lost);
 
+  // A gate passes every rise of its clock pin while its domain is in reset. The core reset is asserted as core_rst_n
+  // falls and released at the second core rise with core_rst_n high, so a core rise is in reset when core_rst_n was
+  // low at the fall before it or at one of the two rises before it, once the reset has met a core edge. The MAC
+  // reset is synchronous, and the level of mac_rst_n at a MAC rise holds the gate open for the third rise after it.
+  // A rise in reset is judged at the fall after it, across its high phase. Each reset is read at the rises as its
+  // synchronizer reads it, so one that changes in the time step of a rise may be taken otherwise by the two.
+  logic core_low_at_fall = 1'b0;
+  logic [1:0] core_low_at_rises = 2'b00;
+  logic [2:0] mac_low_at_rises = 3'b000;
+  bit core_reset_rise = 1'b0;
+  bit mac_reset_rise = 1'b0;
+
+  always @(negedge smc.core_clk) begin
+    core_low_at_fall <= !smc.core_rst_n;
+  end
+
+  always @(posedge smc.core_clk) begin
+    core_reset_rise <= judged && (core_low_at_fall || core_low_at_rises != 2'b00);
+    core_low_at_rises <= {core_low_at_rises[0], !smc.core_rst_n};
+  end
+
+  always @(posedge smc.mac_clk) begin
+    mac_reset_rise <= mac_low_at_rises[2];
+    mac_low_at_rises <= {mac_low_at_rises[1:0], !smc.mac_rst_n};
+  end
+
+  open_in_reset: assert property (@(negedge core_clk)
+    core_side && core_reset_rise |-> gated_clock == clock);
+
+  open_in_reset_mac: assert property (@(negedge mac_clk)
+    mac_side && mac_reset_rise |-> gated_clock == clock);
+
   // the builder's enable stays asserted to cycle 236 after a hand-off strobe, the latest of the idle cycles
   localparam int IdleEnd = 237;
 

@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Stimulus of the keep-class run: messages with a wrong ing_tkeep on a beat that the class order of the interface
-specification (Ingress stream) judges before the fault, so each counts in its own class and not as malformed.
+"""Stimulus of the keep-class run: messages with a FIFO word that carries the fault flag, which the class order of
+the interface specification (Ingress stream) judges by that word's own data before the fault.
+
+Four carry a wrong ing_tkeep. The others are cut by a MAC reset (MAC reset alone) right after their first beat, so
+the abort word is their second word and is read where the C-plane header ends. Each cut is followed by readbacks
+taken in the first cycle ing_tready is high again.
 
 usage: keep_class.py OUT_FOLDER
 """
 
+import math
 import os
 import sys
 
@@ -14,6 +19,32 @@ sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
 
 import gen_cases as cases
 import smc_model as model
+
+# from the offer of a cut message to the end of the readbacks behind its reset, kept clear of strobes
+CUT_SPAN = 160
+RESET_DELAY = 2
+RESET_LENGTH = 16
+READ_DELAY = RESET_DELAY + 12
+
+
+def cut_cycle(case, cycle):
+    # The reset two cycles after the offer lands on the MAC edge that takes the first beat only when the offer falls
+    # early in its MAC period, so the offer is moved until that holds at every MAC phase the model explores.
+    while True:
+        cycle = case.clear_of_strobes(cycle, CUT_SPAN)
+        offers = [math.floor((cycle - phase) / model.MAC_PERIOD) for phase in model.MAC_PHASES]
+        resets = [math.floor((cycle + RESET_DELAY - phase) / model.MAC_PERIOD) for phase in model.MAC_PHASES]
+        if all(reset == offer + 1 for offer, reset in zip(offers, resets)):
+            return cycle
+        cycle += 1
+
+
+def cut_after_first_beat(case, cycle, send, reads):
+    start = cut_cycle(case, cycle)
+    send(start)
+    case.mac_reset(start + RESET_DELAY, RESET_LENGTH, 'MAC reset at the edge that takes the first beat')
+    case.reads(start + READ_DELAY, reads, 'waits through the reset, taken in the first cycle tready is high')
+    return start + CUT_SPAN
 
 
 def run_keep_class():
@@ -31,10 +62,40 @@ def run_keep_class():
                   direction=0, keeps={1: 0x7F})
     sender.cplane(0x7FFF, slot, 2, [cases.plain(10, 20, 1)], 'unknown eAxC with tkeep 7F on its first beat: unknown',
                   keeps={0: 0x7F})
+    sender.cplane(ids[1], slot, 2, [cases.plain(10, 20, 1)], 'entry 1 in sequence, the reference for the next')
     sender.cplane(ids[1], slot, 2, [cases.plain(10, 20, 1)],
                   'sequence gap and tkeep 7F on the first beat: the gap counts, and the message is malformed',
                   skip=3, keeps={0: 0x7F})
-    cases.final_reads(case, sender.cycle + 200)
+
+    malformed = cases.COUNTER['MSG_MALFORMED']
+    unknown = cases.COUNTER['MSG_UNKNOWN_EAXC']
+    other = cases.COUNTER['MSG_OTHER']
+    gaps = cases.SEQ_GAPS + 0
+    sender.reads([other, unknown, malformed, cases.SEQ_GAPS + 1], 'counts of the keep faults')
+
+    # cut after the first beat
+    cuts = [
+        (lambda start: case.cplane(start, ids[0], slot, 2, [cases.plain(10, 20, 1)],
+                                   'known eAxC in sequence, cut after its first beat: malformed'),
+         [malformed, gaps]),
+        (lambda start: case.cplane(start, 0x7FFF, slot, 2, [cases.plain(10, 20, 1)],
+                                   'unknown eAxC, cut after its first beat: unknown'),
+         [unknown, malformed]),
+        (lambda start: case.raw(start, model.ecpri_message(0x00, bytes(20)),
+                                comment='message type 0, cut after its first beat: other'),
+         [other, malformed]),
+        (lambda start: case.cplane(start, ids[0], slot, 2, [cases.plain(10, 20, 1)],
+                                   'known eAxC with a sequence gap, cut after its first beat: the gap counts, '
+                                   'and the message is malformed', skip=2),
+         [gaps, malformed]),
+        (lambda start: case.write(start, cases.CTRL, cases.ctrl(3, 0),
+                                  'write clearing ENABLE, cut after its first beat: malformed and not applied'),
+         [cases.CTRL, malformed]),
+    ]
+    cycle = sender.cycle + 100
+    for send, reads in cuts:
+        cycle = cut_after_first_beat(case, cycle, send, reads)
+    cases.final_reads(case, cycle + 100)
     return case
 
 

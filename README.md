@@ -167,13 +167,13 @@ with the ASAP7 platform (`$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout and
 | `make ci` | The test command, run by `.ci/run`: lock, model test, cases, the keep-class run, design, bench and mutants, the flow through placement with its checks, and the early sign-off run |
 | `make bench` | Every bench run in Verilator, with times |
 | `make compare-first` | Every output of every bench run, cycle for cycle, against the first passing RTL with the later repairs applied |
-| `make keep-class` | Messages with a wrong `ing_tkeep` on a beat that the class order judges before the fault, generated with the cases' helpers and run on the bench against the model |
+| `make keep-class` | Messages whose FIFO word carries the fault flag, by a wrong `ing_tkeep` or by a MAC reset right after the first beat, that the class order judges before the fault; generated with the cases' helpers and run on the bench against the model |
 | `make xcheck`, `make scan-sim`, `make slvt-check` | The project's own checks |
 | `make place`, `make backend` | The flow to placement, and on to the routed GDS |
 | `make signoff` | Every stage from a clean checkout to GDS and revision B's ECO, then sign-off of both revisions and the project's own checks on each; `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
 | `make eco`, `make eco-bench` | Revision B by ECO on revision A's final database, with its count of changed cells; revision B's bench on its patched RTL |
 | `make route-repair` | The post-route repair of slew, capacitance and hold on the routed database, with its incremental route; the final stage takes its output |
-| `make gate-check` | The clock gate rules of the interface specification, with a probe in every gate cell, on the RTL, with the bench's clock phases and three others; with `ODB=` or `NETLIST=` also on that netlist, failing unless every gate cell of it is watched |
+| `make gate-check` | The clock gate rules of the interface specification, with a probe in every gate cell, on the RTL, with the bench's clock phases and three others, and each scratch copy under `tests/gates/bad/` caught by the rule it is named after; with `ODB=` or `NETLIST=` also on that netlist, failing unless every gate cell of it is watched |
 | `make clock-breakdown` | The clock network's power by kind of cell, from the activity of the last `make idle-power` runs |
 | `make first-rtl` | Release 1.0's RTL folder (`build/rtl-first`: `rtl/` with `rtl/first/`'s package) for the checks that take an RTL folder |
 | `SMC_TREE=first` | On the flow, ECO, hand-off and sign-off targets: release 1.0's tree (RTL with `RegionGates` clear, the tree builder's tree of `flow/clock_first.tcl`) in folders of its own (`build/flow/smc-first`, `build/backend-first`, `build/eco-first`, `build/handoff-first`); the default is the region tree. The checks take that build's database and RTL folder by `ODB=`, `POWER_ODB=`, `XCHECK_RTL=` and the like. Not built on main since the RTL repairs and the new die; release 1.0 runs at commit eeaf5f3 |
