@@ -79,6 +79,10 @@ $(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/5_1_grt.odb
 # SMC_SCAN=tree: pins above this slew after the repair get their driver one size up (plan, Scan): the plan's
 # 288 ps, 10% below Liberty's 320 ps, less 8 ps for the router's change of the resized cells' nets
 SLEW_TARGET_PS ?= 280
+# the register skew that the route repair balances the region tree to by extracted wires, late derate, slow corner;
+# the tree report judges 80 ps midway between early and late (plan, Clock and power). A goal of 80 here gave 79.8 ps
+# in the repair and 81.4 ps in route 9's tree report after the reroute (runs/route_9.rst)
+SKEW_GOAL_PS ?= 72
 
 # slew, capacitance and hold by the extracted wires, with an incremental route of what the repair changed
 route-repair: $(BACKEND_DIR)/5_3_repair.odb
@@ -94,7 +98,7 @@ $(BACKEND_DIR)/5_3_repair.odb: $(BACKEND_DIR)/5_route.odb flow/repair_route.tcl
 	  begin=$$(date +%s); status=0; env $(BACKEND_ENV) SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_REPAIR_STEP=repair \
 	    SMC_CLOCK_SINK_REACH_UM=60 SMC_REROUTE_MARGIN_UM=1 SMC_SPEF=$(BACKEND_DIR)/5_route.spef \
 	    SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)" SMC_ACCESS_NETS=$(BACKEND_REPORTS)/access_nets.txt \
-	    SMC_SLEW_TARGET_PS=$(if $(filter tree,$(SMC_SCAN)),$(SLEW_TARGET_PS)) \
+	    SMC_SLEW_TARGET_PS=$(if $(filter tree,$(SMC_SCAN)),$(SLEW_TARGET_PS)) SMC_SKEW_GOAL_PS=$(if $(filter region,$(SMC_TREE)),$(SKEW_GOAL_PS)) \
 	    openroad -threads $(BACKEND_THREADS) -no_init -exit $(CURDIR)/flow/repair_route.tcl \
 	    > $(BACKEND_LOGS)/5_3_repair_$$start.log 2>&1 || status=$$?; \
 	  echo "5_3_repair start $$start: $$(( $$(date +%s) - begin )) s, exit $$status" | tee -a $(BACKEND_LOGS)/5_3_repair.time; \

@@ -116,6 +116,76 @@ foreach net [$block getNets] {
 global_connect
 utl::info FLW 963 "$sink_buffers clock buffers beside far register clock pins"
 
+# With SMC_SKEW_GOAL_PS set, the tree is balanced again by the extracted wires of the routed database. The tree
+# builder balances by placement estimates, and route 9's register skew came out at 95.7 ps at SS against the limit
+# of 80: the registers unit's configuration gate (ICGx8DC, 18 leaves, 55 fF) clocked its leaves 280 to 296 ps
+# late, while the builder's and FIFO's regions came out 20 to 30 ps early on the registers unit's mean
+# (runs/route_9.rst). A leaf buffer whose earliest register clock pin of core_clk arrives more than the goal before
+# the latest one gets a delay buffer in front of it, in up to three rounds, each judged by the timer on the
+# extracted wires at the slow corner with the late derate (in the SDC's unit, ps). That is not the tree report's
+# measure, which takes arrivals midway between early and late in a session of one corner, and the reroute moves
+# it too, so the goal keeps a margin. The delay buffers' own short wires are not extracted until the final stage's
+# extraction.
+if {[info exists ::env(SMC_SKEW_GOAL_PS)] && $::env(SMC_SKEW_GOAL_PS) ne ""} {
+  set skew_goal $::env(SMC_SKEW_GOAL_PS)
+  set skew_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+  set skew_buffers 0
+  proc leaf_earliest {} {
+    set earliest [dict create]
+    set latest 0.0
+    foreach pin [all_registers -clock_pins -clock core_clk] {
+      set cell [get_cells -of_objects $pin]
+      set ref [get_property $cell ref_name]
+      if {[string match ICG* $ref] || $ref eq "fakeregfile_128x64"} continue
+      set time [get_property $pin arrival_max_rise]
+      if {![string is double -strict $time]} {
+        utl::error FLW 902 "no clock arrival at [get_full_name $pin]"
+      }
+      set latest [expr {max($latest, $time)}]
+      set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set leaf [[$driver getInst] getName]
+      if {![string match clkbuf_* $leaf]} continue
+      if {![dict exists $earliest $leaf] || $time < [dict get $earliest $leaf]} {
+        dict set earliest $leaf $time
+      }
+    }
+    return [list $latest $earliest]
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [leaf_earliest] latest earliest
+    set floor [expr {$latest - $skew_goal}]
+    set delayed 0
+    dict for {name time} $earliest {
+      if {$time >= $floor} continue
+      set leaf [$block findInst $name]
+      set feed [[$leaf findITerm A] getNet]
+      lassign [$leaf getLocation] x y
+      set delay_name "latency_skew_$skew_buffers"
+      set delay [odb::dbInst_create $block $skew_master $delay_name]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block "clknet_$delay_name"]
+      $delay_net setSigType CLOCK
+      [$leaf findITerm A] disconnect
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $delay_net
+      [$leaf findITerm A] connect $delay_net
+      incr skew_buffers
+      incr delayed
+    }
+    global_connect
+    utl::info FLW 901 [format "skew round %d: latest register %.1f ps, %d leaves before %.1f ps delayed" $round \
+      $latest $delayed $floor]
+    if {$delayed == 0} break
+  }
+  lassign [leaf_earliest] latest earliest
+  set first [tcl::mathfunc::min {*}[dict values $earliest]]
+  utl::info FLW 903 [format "skew after %d delay buffers: %.1f ps from the earliest to the latest register, late derate" \
+    $skew_buffers [expr {$latest - $first}]]
+}
+
 # slew and capacitance by the extracted wires; buffer removal, cloning and pin swaps are left out, so
 # the port buffers stay and every changed net has a new or resized cell on it
 repair_design -slew_margin 10 -cap_margin 10 -verbose
