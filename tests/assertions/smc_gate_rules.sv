@@ -94,13 +94,17 @@ module smc_gate_rules (
     !edge_lost);
 
   // A gate passes every rise of its clock pin while its domain is in reset. The core reset is asserted as core_rst_n
-  // falls and released at the second core rise with core_rst_n high, so a core rise is in reset when core_rst_n was
-  // low at the fall before it or at one of the two rises before it, once the reset has met a core edge. The MAC
-  // reset is synchronous, and the level of mac_rst_n at a MAC rise holds the gate open for the third rise after it.
-  // A rise in reset is judged at the fall after it, across its high phase. Each reset is read at the rises as its
-  // synchronizer reads it, so one that changes in the time step of a rise may be taken otherwise by the two.
+  // falls and released at the second core rise with core_rst_n high; the MAC reset is synchronous, and the level of
+  // mac_rst_n at a MAC rise holds the gate open for the third rise after it. The rules judge the rises that a
+  // synchronizer of any depth holds in reset: a core rise when core_rst_n was low at the fall before it or at the
+  // rise before it, once the reset has met a core edge, and a MAC rise when mac_rst_n was low at each of the three
+  // rises before it. The last rises of each reset, which depend on the synchronizer's depth, are not judged: in the
+  // netlist run the zero-delay cell models let a synchronizer's second stage take its first stage's new value at the
+  // same edge, so the reset there ends one rise early. A rise in reset is judged at the fall after it, across its
+  // high phase. Each reset is read at the rises as its synchronizer reads it, so one that changes in the time step of
+  // a rise may be taken otherwise by the two.
   logic core_low_at_fall = 1'b0;
-  logic [1:0] core_low_at_rises = 2'b00;
+  logic core_low_at_rise = 1'b0;
   logic [2:0] mac_low_at_rises = 3'b000;
   bit core_reset_rise = 1'b0;
   bit mac_reset_rise = 1'b0;
@@ -110,12 +114,12 @@ module smc_gate_rules (
   end
 
   always @(posedge smc.core_clk) begin
-    core_reset_rise <= judged && (core_low_at_fall || core_low_at_rises != 2'b00);
-    core_low_at_rises <= {core_low_at_rises[0], !smc.core_rst_n};
+    core_reset_rise <= judged && (core_low_at_fall || core_low_at_rise);
+    core_low_at_rise <= !smc.core_rst_n;
   end
 
   always @(posedge smc.mac_clk) begin
-    mac_reset_rise <= mac_low_at_rises[2];
+    mac_reset_rise <= &mac_low_at_rises;
     mac_low_at_rises <= {mac_low_at_rises[1:0], !smc.mac_rst_n};
   end
 
