@@ -10,6 +10,10 @@ ECO_WORK = $(abspath $(ECO_DIR))
 ECO_LOGS = $(ECO_WORK)/logs
 ECO_REPORTS = $(ECO_WORK)/reports
 ECO_NETLIST = $(ECO_WORK)/synth/synth.v
+# Revision B mapped by ABC's area script, from which the cone step copies the change's gates, and the step that maps
+# those gates again for area and proves them equal (flow/eco_resynth.py). On route 9 the delay-mapped netlist gave
+# 320 gates, the area-mapped one 284, and the second mapping 213 (runs/eco_9.rst).
+ECO_AREA_NETLIST = $(ECO_WORK)/area/synth.v
 
 # the specification's bounds: chains of 600 flops at most, and at most 300 cells added, resized or moved
 ECO_CHAIN_LIMIT ?= 600
@@ -63,15 +67,34 @@ $(ECO_NAMING_NETLIST): $(FLOW_RTL) eco/keep.patch flow/synth.tcl
 	  || { tail -20 $(ECO_WORK)/naming/yosys.log; exit 1; }
 	mv $@.partial $@
 
-# registers, clock gates, SRAM inputs and ports whose logic changed, and the cells that bring it in
-$(ECO_WORK)/edits.txt: $(ECO_NETLIST) $(ECO_NAMING_NETLIST) $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_NETLIST) flow/eco_cones.py
-	mkdir -p $(ECO_WORK)/cones $(ECO_LOGS) $(ECO_REPORTS)
+# revision B's sources synthesized by flow/synth.tcl with ABC's area script in place of its speed script
+$(ECO_AREA_NETLIST): $(ECO_NETLIST) flow/synth.tcl
+	rm -rf $(ECO_WORK)/area
+	mkdir -p $(ECO_WORK)/area
+	sed 's|scripts/abc_speed.script|scripts/abc_area.script|' flow/synth.tcl > $(ECO_WORK)/area/synth_area.tcl
+	grep -q 'scripts/abc_area.script' $(ECO_WORK)/area/synth_area.tcl || { echo "eco: no ABC speed script to replace in flow/synth.tcl"; exit 1; }
+	cd $(ECO_WORK)/area && TMPDIR=/tmp SMC_RTL="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+	  SMC_LANES="$(FLOW_LANES)" SMC_NETLIST=$@.partial SMC_REPORTS=$(ECO_WORK)/area SMC_DONT_USE="$(FLOW_DONT_USE)" \
+	  SMC_PERIOD_PS=1250 yosys -c $(ECO_WORK)/area/synth_area.tcl > $(ECO_WORK)/area/yosys.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/area/yosys.log; exit 1; }
+	mv $@.partial $@
+	grep -E " cells$$|Chip area" $(ECO_WORK)/area/synth_stat.txt | tail -2
+
+# registers, clock gates, SRAM inputs and ports whose logic changed, and the cells that bring it in, mapped again
+# for area and proved equal
+$(ECO_WORK)/edits.txt: $(ECO_AREA_NETLIST) $(ECO_NAMING_NETLIST) $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_NETLIST) \
+    flow/eco_cones.py flow/eco_resynth.py
+	mkdir -p $(ECO_WORK)/cones $(ECO_WORK)/resynth $(ECO_LOGS) $(ECO_REPORTS)
 	start=$$(date +%s); $(PYTHON) flow/eco_cones.py --database-netlist $(ECO_BASE_DIR)/6_final.v \
-	  --base-synth $(ECO_BASE_NETLIST) --naming-synth $(ECO_NAMING_NETLIST) --new-synth $(ECO_NETLIST) \
+	  --base-synth $(ECO_BASE_NETLIST) --naming-synth $(ECO_NAMING_NETLIST) --new-synth $(ECO_AREA_NETLIST) \
 	  --liberty $(BACKEND_SLOW_LIBS) \
-	  --skip-ports 'scan_out*' --work $(ECO_WORK)/cones --edits $@.partial --report $(ECO_REPORTS)/cones.txt \
+	  --skip-ports 'scan_out*' --work $(ECO_WORK)/cones --edits $@.cones --report $(ECO_REPORTS)/cones.txt \
 	  > $(ECO_LOGS)/cones.log 2>&1 || { cat $(ECO_LOGS)/cones.log; exit 1; }; \
 	  cat $(ECO_LOGS)/cones.log; echo "cones: $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/cones.time
+	$(PYTHON) flow/eco_resynth.py --edits $@.cones --out $@.partial --work $(ECO_WORK)/resynth \
+	  --liberty $(BACKEND_SLOW_LIBS) --dont-use $(FLOW_DONT_USE) > $(ECO_LOGS)/resynth.log 2>&1 \
+	  || { cat $(ECO_LOGS)/resynth.log; exit 1; }
+	cat $(ECO_LOGS)/resynth.log
 	mv $@.partial $@
 
 # the base's final stage writes its extraction and DEF beside its database

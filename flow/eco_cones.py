@@ -497,8 +497,9 @@ def unnamed_pairs(base_synth, new_synth, library):
 
 def flattened_pairs(base_synth, new_synth, library):
     """Registers of a two-dimensional array that one synthesis names by row and bit (P[i][j]) and the other by
-    position in the flattened array (P[0][k], k = i * W + j, W the row's width in the first): the second name pairs
-    with the first. Only arrays that the new netlist names flat and the base netlist by row are paired."""
+    position in the flattened array (P[0][k], k = i * W + j, W the row's width in the first, one more than its
+    highest bit): each new register's name pairs with the base's. ECO 8's new netlist named a lane's partial sums flat
+    and the base by row; ECO 9's new netlist named the expander's decode_end_q by row and the base flat."""
     pattern = re.compile(r"(.+)\[(\d+)\]\[(\d+)\](\$_.*)?$")
 
     def arrays(netlist):
@@ -516,13 +517,19 @@ def flattened_pairs(base_synth, new_synth, library):
         base_bits = base_arrays.get(stem)
         if not base_bits or set(new_bits) == set(base_bits):
             continue
-        if any(row != 0 for row, _ in new_bits) or not any(row != 0 for row, _ in base_bits):
+        new_rows = any(row != 0 for row, _ in new_bits)
+        base_rows = any(row != 0 for row, _ in base_bits)
+        if new_rows == base_rows:
             continue
-        width = max(bit for _, bit in base_bits) + 1
-        mapped = {(position // width, position % width): name for (_, position), name in new_bits.items()}
+        if base_rows:
+            width = max(bit for _, bit in base_bits) + 1
+            mapped = {(position // width, position % width): name for (_, position), name in new_bits.items()}
+        else:
+            width = max(bit for _, bit in new_bits) + 1
+            mapped = {(0, row * width + bit): name for (row, bit), name in new_bits.items()}
         if set(mapped) != set(base_bits):
-            fail(f"{stem}: {len(new_bits)} registers named flat in the new netlist do not match the base's "
-                 f"{len(base_bits)} by rows of {width}")
+            fail(f"{stem}: {len(new_bits)} registers of the new netlist do not match the base's {len(base_bits)} "
+                 f"by rows of {width}")
         for key, name in mapped.items():
             pairs[name] = base_bits[key]
     return pairs
@@ -860,7 +867,7 @@ def main():
     pairs = unnamed_pairs(base_synth, new_synth, library)
     flattened = flattened_pairs(base_synth, new_synth, library)
     if flattened:
-        print(f"registers named flat in the new netlist, paired by row: {len(flattened)}")
+        print(f"registers named flat in one netlist and by row in the other, paired: {len(flattened)}")
     pairs.update(flattened)
     live = new.live()
     database_registers = {}
