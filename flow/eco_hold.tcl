@@ -282,6 +282,9 @@ if {$::env(SMC_HOLD_STEP) eq "rehang"} {
   set added [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added]
   set pins_before [net_pins $block]
   set cells_before [cell_places $block]
+  # The incremental global route starts ahead of the edits, so that it routes every net that they create or change:
+  # started after them on ECO 9, it left the net of a new leaf buffer that legalization did not move without a guide.
+  global_route -start_incremental
   set units [$block getDbUnitsPerMicron]
   set reach [expr {$::env(SMC_ECO_SINK_REACH_UM) * $units}]
   set cluster_reach [expr {20 * $units}]
@@ -401,11 +404,12 @@ if {$::env(SMC_HOLD_STEP) eq "rehang"} {
   utl::info FLW 994 "$moved of [llength $added] added flops moved to another leaf net, $number new leaf buffers"
   if {$moved > 0} {
     remove_fillers
-    global_route -start_incremental
     if {$number > 0} {
       place_changed $block $cells_before
     }
     reroute_changed $block $pins_before $::env(SMC_REPORTS)/eco_rehang_drc $cells_before 0
+  } else {
+    global_route -end_incremental
   }
   write_db $::env(SMC_OUTPUT_ODB)
   exit

@@ -460,3 +460,21 @@ and SRAMs by their LEF sizes.
      - none
      - not synthesized
      - keep_class_1
+   * - Synthesis of the class-order mend (commit 5cfdba9), 5 lanes
+     - netlist
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 7,985.1 (Liberty), 41,974 cells; 8,047.9 by LEF, 54.81% of the frozen core
+     - route_9
+   * - Route 9: the class-order mend on route 8's die (``make backend``); route repair and final stages run three times
+     - final database and GDS; register skew 95.7 ps, then 81.4 ps with the new skew step at a goal of 80 ps, then 66.0 ps at SS (76.0 at FF) at a goal of 72 ps
+     - +36.7 (SS, sign-off); +45.1 / +175.5 (flow)
+     - 0
+     - +6.8 at FF (sign-off)
+     - none
+     - 0 markers
+     - 5,325 (sign-off cell area); 224 delay buffers in front of 149 leaves
+     - route_9

@@ -1,19 +1,19 @@
 name,figure,value
 smc-base,bench_merge_cycles,112
-smc-base,cell_area_um2,5386.96
-smc-base,cell_power_mw,2.37562
+smc-base,cell_area_um2,5324.98
+smc-base,cell_power_mw,2.36415
 smc-base,core_area_um2,14683.6
 smc-base,die_area_um2,15227
 smc-base,excepted_endpoints,86
 smc-base,exceptions,16
-smc-base,hold_slack_ns,0.00992
+smc-base,hold_slack_ns,0.006831
 smc-base,max_delays_ns,1
 smc-base,period_ns,1.25
-smc-base,power_mw,25.5548
-smc-base,setup_slack_ns,0.041765
-smc-base,synth_cells,42102
+smc-base,power_mw,25.5439
+smc-base,setup_slack_ns,0.036734
+smc-base,synth_cells,41963
 smc-base,timed_endpoints,30351
-smc-base,wire_length_um,365544
+smc-base,wire_length_um,351119
 smc-eco,bench_merge_cycles,112
 smc-eco,cell_area_um2,5415.97
 smc-eco,cell_power_mw,2.39657
