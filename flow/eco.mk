@@ -143,7 +143,20 @@ $(ECO_WORK)/5_4_hold.odb: $(ECO_WORK)/$(ECO_HOLD_INPUT).odb flow/eco_hold.tcl fl
 	  SMC_SPEF=$(ECO_WORK)/$(ECO_HOLD_INPUT).spef SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
 # database, DEF, netlist, abstract and extraction, as the base writes them
-$(ECO_WORK)/6_final.odb: $(ECO_WORK)/5_4_hold.odb flow/final.tcl
+# the last setup round: SLVT flavours on the worst path, no cell moved and no wire changed (flow/eco_setup.tcl); at
+# most ECO_SWAP_LIMIT swaps, since a base cell so swapped counts as resized (ECO 9 had 293 cells before it)
+ECO_SETUP_MARGIN_PS ?= 3
+ECO_HOLD_FLOOR_PS ?= 9
+ECO_SWAP_LIMIT ?= 6
+
+$(ECO_WORK)/5_5_setup.odb: $(ECO_WORK)/5_4_hold.odb $(ECO_BASE_DIR)/6_final.def flow/eco_setup.tcl
+	$(call eco_openroad,repair_route.tcl,5_5_extract,SMC_INPUT_ODB=$< SMC_REPAIR_STEP=extract \
+	  SMC_SPEF=$(ECO_WORK)/5_4_hold.spef SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
+	$(call eco_openroad,eco_setup.tcl,5_5_setup,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_SPEF=$(ECO_WORK)/5_4_hold.spef \
+	  SMC_BASE_DEF=$(ECO_BASE_DIR)/6_final.def SMC_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+	  SMC_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) SMC_SWAP_LIMIT=$(ECO_SWAP_LIMIT))
+
+$(ECO_WORK)/6_final.odb: $(ECO_WORK)/5_5_setup.odb flow/final.tcl
 	$(call eco_openroad,final.tcl,6_final,SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ SMC_FINAL_STEP=database \
 	  SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
 
