@@ -2,13 +2,15 @@
 """Compares the [frozen] except list of revision B's sign-off configuration with the base cells that the ECO removed,
 resized or moved.
 
-The list holds patterns for the registers and leaf clock buffers that revision B adds (entries with a '*') and the name of every base cell
-that the ECO removed, resized or moved, as the cell count's report lists them, and, with --clock-report, of every
+The list holds patterns for the leaf clock buffers that revision B adds (entries with a '*'), each only while it
+matches a cell that the count lists as added, and the name of every base cell that the ECO removed, resized or moved,
+as the cell count's report lists them, less a cell only swapped to another threshold voltage in place, and, with --clock-report, of every
 base flop that the ECO's clock slew round moved to a split leaf (its 'reclocked' lines). Without --write, a list that differs fails with the
-list it should hold; with --write, the names in the configuration are replaced by the report's (the patterns stay),
+list it should hold; with --write, the entries in the configuration are replaced by those the report gives,
 and the configuration notes that this script wrote them.
 """
 
+import fnmatch
 import re
 import sys
 
@@ -18,18 +20,46 @@ EXCEPT = re.compile(r'^except = \[(?P<body>.*?)\]\n', re.MULTILINE | re.DOTALL)
 KINDS = ("removed", "resized", "moved")
 
 
+FLAVOUR = re.compile(r"^(.+_ASAP7_75t_)(L|R|SL)$")
+
+# the patterns of cells that the ECO may add; each stands in the list only when it matches an added cell, since
+# sign-off fails an except entry that matches no change
+PATTERNS = ("clkbuf_eco_sink_*", "clkbuf_leaf_eco_split_*")
+
+
+def flavour_swap(old, new):
+    """A master changed to another threshold voltage of the same cell: same footprint and pins."""
+    first = FLAVOUR.match(old)
+    second = FLAVOUR.match(new)
+    return bool(first and second and first.group(1) == second.group(1))
+
+
 def removed_cells(report):
+    """Base cells that the ECO removed, resized or moved, less those only swapped to another flavour in place, which
+    sign-off's frozen placement and clock tree do not see as changed; and the names of the cells that it added."""
     names = []
+    added = []
     with open(report) as handle:
         lines = handle.read().splitlines()
-    for kind in KINDS:
+    for kind in KINDS + ("added",):
         if not any(line.startswith(kind + " ") and line.split()[1].isdigit() for line in lines):
             sys.exit(f"eco_frozen: no count of {kind} cells in {report}")
+    moved = {line.split()[1] for line in lines if line.startswith("moved ") and not line.split()[1].isdigit()}
     for line in lines:
         fields = line.split()
-        if len(fields) >= 2 and fields[0] in KINDS and not fields[1].isdigit():
+        if len(fields) < 2 or fields[1].isdigit():
+            continue
+        if fields[0] == "added":
+            added.append(fields[1].replace("\\", ""))
+        elif fields[0] == "resized" and fields[1] not in moved:
+            if len(fields) != 4:
+                sys.exit(f"eco_frozen: unread line in {report}: {line}")
+            if flavour_swap(fields[2], fields[3]):
+                continue
             names.append(fields[1].replace("\\", ""))
-    return sorted(set(names))
+        elif fields[0] in KINDS:
+            names.append(fields[1].replace("\\", ""))
+    return sorted(set(names)), added
 
 
 def reclocked_cells(report):
@@ -88,20 +118,23 @@ def main():
     if len(arguments) != 2:
         sys.exit("usage: eco_frozen.py ECO_COUNT_REPORT CONFIGURATION.toml [--clock-report REPORT] [--write]")
     report, path = arguments
-    removed = removed_cells(report)
+    removed, added = removed_cells(report)
     if clock_report is not None:
         removed = sorted(set(removed) | set(reclocked_cells(clock_report)))
     with open(path) as handle:
         text = handle.read()
     match = frozen_section(text, path)
     entries = re.findall(r'"([^"]*)"', match.group("body"))
-    patterns = [entry for entry in entries if "*" in entry]
+    known = list(dict.fromkeys(list(PATTERNS) + [entry for entry in entries if "*" in entry]))
+    patterns = [pattern for pattern in known if any(fnmatch.fnmatchcase(name, pattern) for name in added)]
     listed = sorted(entry for entry in entries if "*" not in entry)
-    if listed == removed:
-        print(f"eco_frozen: the except list names the {len(removed)} removed, resized or moved base cells")
+    listed_patterns = [entry for entry in entries if "*" in entry]
+    if listed == removed and sorted(listed_patterns) == sorted(patterns):
+        print(f"eco_frozen: the except list names the {len(removed)} removed, resized or moved base cells"
+              f" and {len(patterns)} patterns of added cells")
         return
-    missing = sorted(set(removed) - set(listed))
-    extra = sorted(set(listed) - set(removed))
+    missing = sorted(set(removed) - set(listed)) + sorted(set(patterns) - set(listed_patterns))
+    extra = sorted(set(listed) - set(removed)) + sorted(set(listed_patterns) - set(patterns))
     if not write:
         print(f"eco_frozen: the except list of {path} does not match the removed, resized or moved cells of {report}")
         print(f"  changed but not listed ({len(missing)}): {' '.join(missing)}")

@@ -20,21 +20,22 @@ gds = "$eco/6_final.gds"
 # from every leaf buffer of their clock gate on a new leaf buffer fed from the same net as a leaf buffer; a leaf net
 # whose clock slew the ECO's route took over the target is split by a new leaf buffer (clkbuf_leaf_eco_split_*),
 # and the base flops that move to it are listed by name
-# The except list's cell names are written by flow/eco_frozen.py (make eco-frozen-update) from make eco's cell
-# count, and make eco fails while they differ; the patterns name the added registers.
+# The except list's entries are written by flow/eco_frozen.py (make eco-frozen-update) from make eco's cell count
+# and clock slew round, and make eco fails while they differ; the patterns name the added registers and leaf
+# buffers, each only while it matches an added cell, and a base cell only swapped to another threshold voltage in
+# place is not listed, since the frozen placement and clock tree do not change with it.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_expand.decode_late_q*", "u_expand.row_late_q*", "u_expand.g_entry*.stored_late_q*",
-  "u_issue.dropped_q*", "u_issue.read_late_q*", "u_issue.merge_late_q*", "u_regs.late_rows_dropped_q*",
-  "clkbuf_eco_sink_*", "clkbuf_leaf_eco_split_*", "_36900_", "_44595_", "_44596_", "_47237_", "_47238_", "_47240_",
-  "_47241_", "_47243_", "_47244_", "_47246_", "_47247_", "_47249_", "_47250_", "_47252_", "_47253_", "_61817_",
-  "_61818_", "_61819_", "_61820_", "_61821_", "_65345_", "_65346_", "_65349_", "_65350_", "_65351_", "_65352_",
-  "_65353_", "_65354_", "_65355_", "_65356_", "_65360_", "_65361_", "_65362_", "_65365_", "_65366_", "_65367_",
-  "_65623_", "_65816_", "_65817_", "_70337_", "_70338_", "_70341_", "_70342_", "_70343_", "_70344_", "_71679_",
-  "_71680_", "_71925_", "_71926_", "_71927_", "_71928_", "place3262", "place3370", "place3406", "place3798",
-  "place3801", "place3958", "place4096", "wire5094", "wire5095"]
-reason = "revision B adds registers, each a sink on a leaf net of the tree or, for registers placed far from every leaf buffer of their clock gate, on a leaf buffer of their own (clkbuf_eco_sink_*) fed from a leaf buffer's input net, and removes the gates that its changed logic leaves driving nothing; the removed gates are those that make eco lists as removed on the base's final database; one leaf net that the ECO's route took above the clock slew target is split by a leaf buffer of the same cell (clkbuf_leaf_eco_split_*), and its later flops in chain order, listed by name, move to it"
+except = ["clkbuf_eco_sink_*", "u_expand.decode_late_q*", "u_expand.row_late_q*", "u_expand.g_entry*.stored_late_q*",
+  "u_issue.dropped_q*", "u_issue.read_late_q*", "u_issue.merge_late_q*", "u_regs.late_rows_dropped_q*", "_36900_",
+  "_44595_", "_44596_", "_47237_", "_47238_", "_47240_", "_47241_", "_47243_", "_47244_", "_47246_", "_47247_",
+  "_47249_", "_47250_", "_47252_", "_47253_", "_61817_", "_61818_", "_61819_", "_61820_", "_61821_", "_65345_",
+  "_65346_", "_65349_", "_65350_", "_65351_", "_65352_", "_65353_", "_65354_", "_65355_", "_65356_", "_65360_",
+  "_65361_", "_65362_", "_65365_", "_65366_", "_65367_", "_65623_", "_65816_", "_65817_", "_70337_", "_70338_",
+  "_70341_", "_70342_", "_70343_", "_70344_", "_71679_", "_71680_", "_71925_", "_71926_", "_71927_", "_71928_",
+  "place3262", "place3370", "place3406", "place3798", "place3801", "place3958", "wire5094", "wire5095"]
+reason = "revision B adds registers, each a sink on a leaf net of the tree or, for registers placed far from every leaf buffer of their clock gate, on a leaf buffer of their own (clkbuf_eco_sink_*) fed from a leaf buffer's input net, and removes the gates that its changed logic leaves driving nothing; the removed gates are those that make eco lists as removed on the base's final database; a leaf net that the ECO's route takes above the clock slew target is split by a leaf buffer of the same cell (clkbuf_leaf_eco_split_*), and its later flops in chain order, listed by name, move to it; no leaf net was split in this revision"
 
 # revision B's own bound on the change
 [[goal]]
