@@ -109,5 +109,14 @@ Count
 ``make eco``'s count (``flow/eco_count.py`` on the two final DEFs): 293 added, 1 resized, none moved, so 294
 against the limit of 300; 59 removed. The added cells are 213 gates and 25 registers of the change, 6 leaf clock
 buffers for added flops, 37 hold buffers (25, 4 and 8 in the edit, repair and hold rounds) and 12 wire and slew
-buffers; the resized cell is ``place4096``. ``make eco-frozen-update`` wrote the 60 removed or resized cells into
-revision B's except list, and ``make eco`` then passed its frozen comparison.
+buffers; the resized cell is ``place4096``. ``make eco-frozen-update`` first wrote the 59 removed cells and
+``place4096`` into revision B's except list beside its patterns, and the first record of sign-off 12 on this
+database failed [frozen]::
+
+   fail listed: 2 frozen.except names that match no change: clkbuf_leaf_eco_split_*, place4096
+
+No leaf net was split in ECO 9, and the SLVT swap keeps ``place4096``'s place and pins, so neither changes the frozen
+placement or clock tree. ``flow/eco_frozen.py`` now writes each pattern only while it matches an added cell and leaves
+out a cell that is only swapped to another flavour in place (the count still takes it); on the old list it fails
+with those two entries. The list now holds the 59 removed cells and 8 patterns, and ``make eco`` passes its frozen
+comparison.
