@@ -9,10 +9,12 @@ the SMC design plan.
 
 Every figure below names the run that made it. This note describes the block as built on main: release 1.2's
 region tree (SMC design plan, Clocks, Region tree) and chains in the tree's order (plan, Scan), with the RTL repairs
-of the ingress keep fault and of the extension 6 group sizes, on a die of 1.6 to 1. Revision A's figures come from
-route 8, revision B's from ECO 8 on route 8's final database, and both from sign-off 11 on those databases and from
-their hand-off views. Release 1.2 is described by this note as it stands at commit 6d2f851, release 1.1 as at
-commit da46d22, and release 1.0 as at commit eeaf5f3; all three carry the two RTL faults.
+of the ingress keep fault, of its class order and of the extension 6 group sizes, on a die of 1.6 to 1. Revision A's
+figures come from route 9 (the RTL of commit 5cfdba9), from sign-off 12 on its final database and from its hand-off
+views. Revision B's figures come from ECO 9 on route 9's final database (the same RTL with revision B's patches),
+from sign-off 12 on ECO 9's final database and from ECO 9's hand-off views. Release 1.2 is described by this note as
+it stands at commit 6d2f851, release 1.1 as at commit da46d22, and release 1.0 as at commit eeaf5f3; all three carry
+the two RTL faults.
 
 Views
 -----
@@ -26,7 +28,7 @@ with the SPEF under the constraints of each mode, and the netlist with supplies 
 The netlist read-back reads the kit's slow Liberty and fails unless a clock reaches every register clock pin (see
 `Timing the netlist in shift mode`_).
 
-.. list-table:: Hand-off views of revision A (route 8, 3 min on 4 threads)
+.. list-table:: Hand-off views of revision A (route 9, 3 min on 4 threads)
    :header-rows: 1
    :widths: 18 14 68
 
@@ -34,42 +36,46 @@ The netlist read-back reads the kit's slow Liberty and fails unless a clock reac
      - Bytes
      - Content
    * - ``smc.gds``
-     - 62,489,224
+     - 62,155,786
      - Layout, a copy of the final GDS. The SRAM cells ``fakeregfile_128x64`` are empty, because the kit gives the
        SRAM no layout. The memory's own layout must be merged at the top.
    * - ``smc.lef``
-     - 40,042
+     - 40,048
      - Abstract. Signal pins on M4 (west and east edges) and M5 (south and north edges), supply pins on M9, and
        obstructions over the whole block on M1 to M9, so the top routes no wire across it.
    * - ``smc.v``
-     - 5,112,119
+     - 5,093,773
      - Final netlist with scan, without fill, tap and decap cells.
    * - ``smc_pg.v``
-     - 6,317,981
-     - The same netlist with VDD and VSS connected on every cell (40,194 cells).
+     - 6,292,525
+     - The same netlist with VDD and VSS connected on every cell (39,957 cells).
    * - ``smc_ss.lib``, ``smc_tt.lib``, ``smc_ff.lib``
-     - 196,428, 196,080, 195,961
+     - 196,481, 196,106, 195,970
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with the clock tree path of
        each clock port. VDD and VSS appear as inputs of no capacitance.
    * - ``smc.spef``
-     - 78,010,328
+     - 76,792,361
      - Extracted parasitics. One file serves all three corners, because the kit's extraction rules have one
        corner.
    * - ``smc_func.sdc``, ``smc_shift.sdc``
      - 4,594, 3,695
      - The block's constraints of each mode, as sign-off reads them.
    * - ``clock_latency.txt``
-     - 3,823
+     - 3,768
      - Insertion delay of each clock at each corner (see `Clocks`_).
    * - ``scan_chains.txt``
      - 939
      - Chains traced in the netlist (see `Scan`_).
 
-Read together at SS, the netlist, the SPEF and the functional constraints give a worst setup slack of +41.8 ps
-(route 8's views), which equals sign-off 11's worst over modes and corners, the recovery of ``core_rst_n`` at the
-core reset synchronizer; the worst register path has +69.0 ps. Under the shift constraints they give +339.2 ps, and
-hold +32.7 ps in both modes, as sign-off 11 does at SS; revision B's views give +10.8 ps, +337.2 ps and +33.7 ps (``make handoff``,
-sign-off 11).
+Read together at SS, the netlist, the SPEF and the functional constraints give a worst setup slack of +36.7 ps
+(route 9's views), which equals sign-off 12's worst over modes and corners, the recovery of ``core_rst_n`` at the
+core reset synchronizer. In sign-off 12 the worst setup path from another input has +38.3 ps (``tim_strobe`` to the
+enable of the builder's unit clock gate), and the worst from a register +58.3 ps (``u_parse.sec_symbol_q[1]`` to the
+enable of an expander entry's clock gate). Under the shift constraints the views give +406.5 ps, and hold +8.6 ps in
+both modes, as sign-off 12 does at SS. Revision B's views (``make handoff`` on ECO 9) give a functional setup slack
+of +1.6 ps, +405.0 ps in shift and hold +33.2 ps in both modes, again equal to sign-off 12 at SS. Revision B's worst
+setup path is the one from ``tim_strobe`` to the enable of the builder's unit clock gate, and its recovery of
+``core_rst_n`` has +31.4 ps.
 
 The models hold nominal delays, because ``write_timing_model`` sets the constraints' derates aside. The top applies
 its own on-chip variation to them. The 10% derate that the block puts on the SRAM is not in the models. Each output
@@ -122,11 +128,13 @@ time that the block leaves to the receiver before the next edge. Every minimum d
 measured at the block's clock port, at SS for setup and clock to output (at 11.5 fF) and at FF for hold, each the
 largest over the rising and falling arcs of the ports in its row. ``flow/port_table.py`` reads them from the
 models; on release 1.1's route 6 models it gives the figures that this table held then, number for number.
-Against release 1.2's route 7, the setup of ``ing_*`` rose from 443.4 to 557.4 ps, that of ``tim_*`` from 331.6 to
-405.0 ps and ``mask_valid``'s clock to output from 385.5 to 476.0 ps, each within its budget (sign-off 11's port
-timing passes with them); these paths were not traced.
+Against route 8's models, the setup of ``ing_*`` fell from 557.4 to 506.3 ps and ``mask_valid``'s clock to output
+from 476.0 to 399.3 ps, while the setup of ``tim_*`` rose from 405.0 to 442.4 ps and the clock to output of
+``mask_ports`` from 404.7 to 432.6 ps and of ``sts_t*`` from 424.1 to 440.7 ps. Sign-off 12's port timing passes
+with them. Its worst ``tim_*`` path, from ``tim_strobe`` to the enable of the builder's unit clock gate, has +38.3 ps
+at SS, and the other paths were not traced.
 
-.. list-table:: Port budgets and model figures (route 8, hand-off views, ``flow/port_table.py``)
+.. list-table:: Port budgets and model figures (route 9, hand-off views, ``flow/port_table.py``)
    :header-rows: 1
    :widths: 26 6 10 12 12 34
 
@@ -141,49 +149,49 @@ timing passes with them); these paths were not traced.
      - mac_clk
      - west, M4
      - 1,100
-     - setup at most 557.4, hold at most 46.2
+     - setup at most 506.3, hold at most 46.3
    * - ``ing_tready``
      - out
      - mac_clk
      - west, M4
      - 1,150
-     - clock to output 288.6
+     - clock to output 262.5
    * - ``tim_strobe``, ``tim_frame``, ``tim_subframe``, ``tim_slot``, ``tim_symbol``
      - in
      - core_clk
      - south, M5
      - 450
-     - setup at most 405.0, hold at most 78.3
+     - setup at most 442.4, hold at most 103.1
    * - ``mask_valid``, ``mask_ports``, ``mask_symbol``, ``mask_slot``
      - out
      - core_clk
      - east, M4
      - 650
-     - clock to output 476.0 (``mask_valid``), 404.7 (``mask_ports``), 417.5 (``mask_symbol``, ``mask_slot``)
+     - clock to output 399.3 (``mask_valid``), 432.6 (``mask_ports``), 388.5 (``mask_symbol``, ``mask_slot``)
    * - ``sts_tdata``, ``sts_tvalid``, ``sts_tlast``
      - out
      - core_clk
      - east, M4
      - 500
-     - clock to output 424.1
+     - clock to output 440.7
    * - ``sts_tready``
      - in
      - core_clk
      - east, M4
      - 500
-     - setup 262.9, hold 71.2
+     - setup 297.9, hold 66.4
    * - ``core_rst_n``
      - in
      - async
      - south, M5
      - 625, within a maximum delay of 1,000
-     - setup -156.0, no hold
+     - setup -153.4, no hold
    * - ``mac_rst_n``
      - in
      - async
      - west, M4
      - 625, within a maximum delay of 1,000
-     - setup -109.4, no hold
+     - setup -92.5, no hold
    * - ``scan_en``
      - in
      - core_clk
@@ -195,16 +203,16 @@ timing passes with them); these paths were not traced.
      - mac_clk
      - north, M5
      - 625
-     - setup 30.1, hold -3.3, clock to output 283.8
+     - setup -7.3, hold 37.7, clock to output 358.4
    * - ``scan_in[15:1]``, ``scan_out[15:1]``
      - in, out
      - core_clk
      - north, M5
      - 625
-     - setup at most -16.0, hold at most 95.7, clock to output 640.0
+     - setup at most 26.9, hold at most 106.6, clock to output 651.6
 
 ``core_clk`` and ``core_rst_n`` enter in the middle of the south edge (x = 72.3 and 73.2 um), and ``mac_clk`` and
-``mac_rst_n`` on the west edge (y = 86.3 and 79.2 um in the abstract). ``mask_slot[5:1]`` and
+``mac_rst_n`` on the west edge (y = 83.9 and 81.8 um in the abstract). ``mask_slot[5:1]`` and
 ``sts_tdata[55:49]`` are constant 0. In the shift mode every port has a budget of 3,000 ps of the tester's 10 ns
 period.
 
@@ -213,13 +221,14 @@ Clocks
 
 ``core_clk`` (800 MHz) and ``mac_clk`` (390.625 MHz) are asynchronous to each other, and the block needs no phase
 relation between them. Each has its own tree inside the block. The core tree is the region tree of the SMC design
-plan, in which every core register clock pin passes the same levels below the root buffer (see `Clock gating`_).
+plan, in which every core register clock pin passes the same levels below the root buffer, apart from the delay
+buffers that the route repair puts in front of early leaves (see `Clock gating`_).
 The table gives the insertion delay from the clock port, with the port driven ideally, extracted wires and no
 derate. The earliest sink of ``core_clk`` is an SRAM clock pin, which the tree clocks ahead of the registers to
 cover the SRAM's hold. The register mean is the reference of every port budget, and the top should balance the
 registers that exchange data with the block to it.
 
-.. list-table:: Insertion delay at the block's clock ports in ps (route 8, hand-off views)
+.. list-table:: Insertion delay at the block's clock ports in ps (route 9, hand-off views)
    :header-rows: 1
 
    * - Clock
@@ -230,54 +239,59 @@ registers that exchange data with the block to it.
      - Port capacitance (fF)
    * - core_clk
      - SS
-     - 154.5
-     - 219.6
-     - 275.2
+     - 153.4
+     - 222.9
+     - 283.0
+     - 10.3
+   * - core_clk
+     - TT
+     - 118.4
+     - 174.8
+     - 237.1
      - 10.5
    * - core_clk
-     - TT
-     - 119.2
-     - 171.4
-     - 223.9
-     - 10.7
-   * - core_clk
      - FF
-     - 100.3
-     - 146.1
-     - 200.3
-     - 11.0
+     - 99.4
+     - 149.6
+     - 215.8
+     - 10.8
    * - mac_clk
      - SS
-     - 128.8
-     - 145.1
-     - 160.5
-     - 3.1
+     - 128.5
+     - 139.9
+     - 153.3
+     - 4.0
    * - mac_clk
      - TT
-     - 97.8
-     - 109.2
-     - 122.1
-     - 3.3
+     - 98.3
+     - 105.5
+     - 116.6
+     - 4.2
    * - mac_clk
      - FF
-     - 80.4
-     - 89.3
-     - 101.2
-     - 3.6
+     - 81.6
+     - 86.7
+     - 96.6
+     - 4.5
 
-The port capacitance is mostly the port net's wire. ``mac_clk``'s port net runs 95 um to the root buffer beside the
-port, against 281 um over M2 to M6 in release 1.0's tree, where it was 8.5 fF at SS. ``core_clk``'s is 10.5 fF at
-SS on route 8 against 9.5 fF on route 7 and 8.9 fF on release 1.1's route 6; the port nets are routed by the flow
-each time, and which wires beside them change their extraction was not traced.
+The port capacitance is the port net's wire and the input of the root buffer, a BUFx16f of 2.3 fF at SS. On route
+9, ``core_clk``'s port net runs 54 um from the south pin to the root buffer at the centre of the band and has 8.0 fF
+of wire, and ``mac_clk``'s runs 11 um to the root buffer beside the port and has 1.7 fF (route 9's DEF and SPEF),
+against 281 um over M2 to M6 and 8.5 fF at SS in release 1.0's tree. Against route 8, the port capacitance of
+``core_clk`` fell from 10.5 to 10.3 fF at SS and that of ``mac_clk`` rose from 3.1 to 4.0 fF. The port nets are
+routed by the flow each time, and what changed their extraction was not traced.
 
 The top's own driver adds its delay to these figures. With the board's BUFx4 on the port, as the block's
-constraints have it, ``make tree-report`` on route 8 gave a register mean of 244.9 ps and a latest register of
-288.8 ps at SS (limit 350), and 155.5 and 201.1 ps at FF, with a register skew of 70.7 ps at SS (limit 80). The
-latest register, ``port_map[74]``, also has the worst clock slew at TT, 55.5 ps against the limit of 60 (sign-off 11).
+constraints have it, ``make tree-report`` on route 9 gave a register mean of 247.3 ps and a latest register of
+296.3 ps at SS (limit 350), and 158.6 and 216.1 ps at FF, with a register skew of 66.0 ps at SS and 76.0 ps at FF
+(limit 80). The latest register at every corner is ``port_map[193]``, one of the ``port_map`` flops behind the
+registers unit's configuration gate. Route 9's repair met the skew limit by delaying early leaves towards them
+and made them no earlier (``runs/route_9.rst``). The worst clock slew at TT is 48.7 ps, at
+``u_parse.cfg_data_q[6]``'s clock pin, against the limit of 60 (sign-off 12).
 
 The models carry the earliest and latest sink as the minimum and maximum clock tree path of each clock port. Note
 that OpenROAD's ``clock_tree_synthesis -insertion_delay`` balances on the mean of the rising and falling maximum,
-281.5 ps for ``core_clk`` at SS in route 8's model, which lies 61.9 ps above the register mean. A top that balances
+292.8 ps for ``core_clk`` at SS in route 9's model, which lies 69.9 ps above the register mean. A top that balances
 on the register mean must set that target itself.
 
 Clock gating
@@ -287,7 +301,9 @@ The block gates its own clocks. Each core unit (parser, expander, merge issue, e
 registers) has one region gate beside the root buffer, which is the unit's clock gate. The unit's finer gates, and
 a lane's SRAM port gates, are clocked by its output, as the SMC interface specification describes under Power,
 Clock gates. Leaves are clustered by load and reach, with no dummy loads, and the branches are balanced by delay
-below their region gates. The FIFO's read side and the core reset synchronizer stay on the ungated trunk, and the
+below their region gates. After routing, the route repair puts BUFx2 delay buffers in front of leaves whose
+registers are clocked early against the latest, 224 of them in front of 149 leaves on route 9
+(``runs/route_9.rst``). The FIFO's read side and the core reset synchronizer stay on the ungated trunk, and the
 MAC tree has no region gate.
 
 In idle (strobes running, no sections) the parser, expander and register regions stop, and the builder, merge
@@ -299,12 +315,12 @@ gate is open while its domain is in reset.
 Nothing at the ports changes. The block has no gate enable or clock control pin, and the pins, budgets and reset
 and configuration sequence are those of release 1.0.
 
-``make idle-power`` in sign-off 11 gave route 8 a standard-cell power of 0.416 mW in idle against 4.021 mW on the
-workload (10.35%, limit 15%), where release 1.2's route 7 gave 0.408 and 3.935 mW, release 1.1's route 6 0.410 and
-3.947 mW and release 1.0's tree 0.675 and 4.864 mW (13.87%, route 5). With chains in the tree's order, few
-hold-repair cells sit on scan inputs, where they would toggle with their flops' outputs in functional mode: all 714
-hold cells of route 8, 64 of them on scan inputs, take 11.8 uW of the workload's power, against 34.5 uW for release
-1.1's 6,192 (``make scan-hold``).
+``make idle-power`` in sign-off 12 gave route 9 a standard-cell power of 0.438 mW in idle against 3.994 mW on the
+workload (10.96%, limit 15%), where route 8 gave 0.416 and 4.021 mW (sign-off 11), release 1.2's route 7 0.408 and
+3.935 mW, release 1.1's route 6 0.410 and 3.947 mW and release 1.0's tree 0.675 and 4.864 mW (13.87%, route 5). With
+chains in the tree's order, few hold-repair cells sit on scan inputs, where they would toggle with their flops'
+outputs in functional mode: all 645 hold cells of route 9, 74 of them on scan inputs, take 9.1 uW of the workload's
+power, against 34.5 uW for release 1.1's 6,192 (``make scan-hold``).
 
 Reset and configuration
 -----------------------
@@ -334,7 +350,7 @@ the core flops on ``core_clk``. ASAP7's scan flop has only an inverted output, s
 flops inverts. The two flops of the core reset synchronizer have an asynchronous reset and no scan twin, so they
 are on no chain. The clock gates take ``scan_en`` as their test enable.
 
-.. list-table:: Scan chains (route 8, ``scan_chains.txt`` traced in the hand-off netlist)
+.. list-table:: Scan chains (route 9, ``scan_chains.txt`` traced in the hand-off netlist)
    :header-rows: 1
 
    * - Chain
@@ -362,17 +378,18 @@ Release 1.2 orders the chains from the built clock tree (SMC design plan, Scan):
 together, the leaves of one gated branch together, and the branches of a region together; the regions follow from
 west to east. A chain therefore crosses from one leaf to another only where the two clocks share most of their
 path. ``make tree-report`` traces each chain from its port and checks that it enters each of its leaves once; on
-route 8 it lists 251 crossings within a gated branch, 63 within a region and 11 between regions, the latest capture
-clock arriving 17.9, 14.1 and 12.7 ps after its launch clock at SS. No lock-up latch is used: every chain stays within
+route 9 it lists 238 crossings within a gated branch, 63 within a region and 11 between regions, the latest capture
+clock arriving 28.4, 16.4 and 12.6 ps after its launch clock at SS. No lock-up latch is used: every chain stays within
 one clock, and every crossing met hold with the flow's own repair. That order took the hold-repair cells on scan
-inputs from 5,609 (release 1.1, chains by location) to 68 on route 7 and 64 on route 8 (``make scan-hold``).
+inputs from 5,609 (release 1.1, chains by location) to 68 on route 7, 64 on route 8 and 74 on route 9 (``make
+scan-hold``).
 
 ``scan_en`` is distributed as a buffer tree of its own, built before the clock tree and held from later repair: from
-the port through three BUFx6f repeaters to 4, then 17, then 288 leaf buffers (BUFx4 and BUFx6f, RVT) on route 8,
+the port through three BUFx6f repeaters to 4, then 17, then 287 leaf buffers (BUFx4 and BUFx6f, RVT) on route 9,
 each leaf driving the SE pins of at most 36 fF within 15 um, and the clock gates' SE pins on the nearest leaf. Its
-worst slew on route 8 is 140.3 ps at SS, 112.1 ps at TT and 102.1 ps at FF (``make scan-hold``), against release
-1.1's 295.8 ps at FF. The shift mode times it from its input delay: on route 8 the flow's extraction gives +6,205 ps
-of setup at SS and +99.1 ps of hold at FF from the port to the SE pins.
+worst slew on route 9 is 147.8 ps at SS, 124.0 ps at TT and 116.7 ps at FF, at the input of a leaf buffer (``make
+scan-hold``), against release 1.1's 295.8 ps at FF. The shift mode times it from its input delay: in sign-off 12 the
+paths from the port to the SE pins have +6,151 ps of setup at SS and +90.7 ps of hold at FF.
 
 In shift, the tester holds ``scan_en`` high and both resets high (released), and clocks ``core_clk`` and
 ``mac_clk`` at 100 MHz. The shift mode's constraints time the chains at that clock, and ``scan_en`` from its input
@@ -390,11 +407,11 @@ VDD and VSS enter on M9 only, as straps 1.6 um wide that run the full height of 
 those of the 14 VDD straps at x = 4.68 + 10.8k um for k = 0 to 13. The top connects its bumps or its M9 grid to these straps and draws
 no other supply pin.
 
-Sign-off 11 judged the block's own static IR drop with the chip's bump sites as sources: 16 um pads on a 50 um pitch
+Sign-off 12 judged the block's own static IR drop with the chip's bump sites as sources: 16 um pads on a 50 um pitch
 for each rail, VSS half a pitch off VDD in both directions, each fed as points on the M9 straps under the pad. At a
-block power of 25.55 mW on route 8 (TT, with 1.2 mW added for each SRAM) it gave:
+block power of 25.54 mW on route 9 (TT, with 1.2 mW added for each SRAM) it gave:
 
-.. list-table:: Static IR drop and what is left for the chip (sign-off 11, route 8, 0.70 V)
+.. list-table:: Static IR drop and what is left for the chip (sign-off 12, route 9, 0.70 V)
    :header-rows: 1
 
    * - Rail
@@ -402,17 +419,17 @@ block power of 25.55 mW on route 8 (TT, with 1.2 mW added for each SRAM) it gave
      - Limit
      - Left for the chip
    * - VDD
-     - 0.91% (6.38 mV)
+     - 0.91% (6.35 mV)
      - 2%
-     - 1.09% (7.62 mV)
+     - 1.09% (7.65 mV)
    * - VSS
-     - 0.87% (6.07 mV)
+     - 0.86% (6.05 mV)
      - 2%
-     - 1.13% (7.93 mV)
+     - 1.14% (7.95 mV)
 
 The drops of the levels add, so the chip's package, bumps and grid down to the block's M9 straps must stay within
 what is left. Bumps that do not sit over the straps as assumed change the block's own drop, which must then be
-judged again. Four instances draw about 102 mW at full load (sign-off 11).
+judged again. Four instances draw about 102 mW at full load (sign-off 12).
 
 Estimates
 ---------
@@ -422,9 +439,9 @@ The SRAM has a typical Liberty only, which every corner takes. These figures res
 * setup and hold of every path that starts or ends at an SRAM, including the merge loop, at SS and FF, and so the
   model arcs of ``ing_tdata``, which writes the FIFO's SRAM through hold buffers alone;
 * the SRAM clock pins' load on the tree, and so the earliest sink of ``core_clk`` at SS and FF;
-* the block's power (25.55 mW), the IR drop figures above and the power of four instances;
-* idle power against the workload, 10.35% for revision A and 10.29% for revision B (``make idle-power`` in
-  sign-off 11).
+* the block's power (25.54 mW), the IR drop figures above and the power of four instances;
+* idle power against the workload, 10.96% for revision A and 10.91% for revision B (``make idle-power`` on route 9
+  and on ECO 9 in sign-off 12).
 
 Revisions A and B
 -----------------
@@ -435,21 +452,30 @@ and reset and configuration sequence. What differs:
 
 * register 0x004E reads ``LATE_ROWS_DROPPED`` (16 bits, saturating) in revision B and 0 in revision A, and late
   sections of the slot last handed off merge their rows from the compile point plus two;
-* the scan chains: revision B adds 25 registers to chains 2 to 5, 8 and 12, which then hold 356, 357, 357, 356, 358
-  and 371 flops (traced in ECO 8's hand-off netlist), so the longest holds 371 against 355 in revision A, and chains
-  2, 5 and 8 no longer invert; chain ports and clocks are unchanged. Each added register stands in its chain beside a register of its own leaf, so the chains keep
-  revision A's order by the clock tree;
-* the cells: 292 added against the limit of 300 (240 gates and 25 registers of the change, two leaf clock buffers
-  for added flops, one leaf clock buffer that splits a leaf, 5 hold buffers, and 15 wire and 4 slew buffers of the
-  repair), 39 removed, none of the base's cells moved or resized (``make eco``'s count, ECO 8, ``runs/eco_8.rst``);
-* the clock tree: three added leaf buffers. ``clkbuf_eco_sink_1`` carries the drop counter's 16 flops and
-  ``clkbuf_eco_sink_0`` the expander's ``row_late_q``, each fed like the leaf buffers beside it.
-  ``clkbuf_leaf_eco_split_0`` takes ``u_expand.row_eaxc_q[1]`` from the two-flop leaf ``clknet_leaf_expand_77``,
-  whose clock slew the ECO's route had taken to 58.0 ps at TT (9.5 and 7.2 ps on the two nets after the split).
-  The insertion delays are in the table below. ECO 8's models differ from route 8's by at most 9.3 ps in any
-  figure of the port table (``sts_t*`` clock to output, 433.4 against 424.1 ps; ``flow/port_table.py``), and revision B's budgets are those of revision A.
+* the scan chains: revision B adds 25 registers to chains 3, 4, 5, 7, 9, 10 and 13, which then hold 356, 357, 357,
+  356, 358, 368 and 358 flops (traced in ECO 9's hand-off netlist), so the longest holds 368 against 355 in revision
+  A (route 9), and chains 3, 7, 9, 10 and 13 no longer invert. Chain ports and clocks are unchanged. ``make
+  tree-report`` on ECO 9 finds every chain entering each of its leaves once, so the chains keep revision A's order
+  by the clock tree;
+* the cells: 293 added and 1 resized, which is 294 against the limit of 300, with 59 removed and none moved (``make
+  eco``'s count, ECO 9, ``runs/eco_9.rst``). The added cells are 213 gates and 25 registers of the change, 6 leaf
+  clock buffers for added flops, 37 hold buffers and 12 wire and slew buffers. The change's gates are copied from
+  revision B synthesized for area and then mapped again for area as one block, which took them from 284 to 213
+  with a SAT proof that the two are equal. The resized cell is ``place4096``, a BUFx2 of the base that the ECO's
+  last setup round swapped from LVT to SLVT in place, keeping its site and pins;
+* the clock tree: six added leaf buffers, which carry added flops only, and no leaf net is split
+  (``runs/eco_9.rst``). ``clkbuf_eco_sink_5`` carries 11 of the drop counter's 16 flops and is fed from
+  ``clknet_balance_regs``. ``clkbuf_eco_sink_0`` to ``clkbuf_eco_sink_4`` carry one flop each and are fed from the
+  expander's ``decode_clk`` and ``row_clk`` and from three of the delay nets that route 9's repair put in front of
+  early leaves (ECO 9's rehang round). The ECO's clock slew round left no register clock pin above 52.0 ps at TT.
+  The insertion delays are in the table below;
+* the models: ECO 9's differ from route 9's by at most 34.9 ps in any figure of the port table, in the setup of
+  ``tim_*`` (477.3 against 442.4 ps; ``flow/port_table.py``), and why it rose was not traced. The model's setup is
+  taken at the clock port and the 450 ps budget from the register mean, so the two do not compare directly (see
+  `Ports`_). Sign-off 12's port timing of revision B passes, with its worst ``tim_*`` path, from ``tim_strobe`` to
+  the enable of the builder's unit clock gate, at +1.6 ps at SS. Revision B's budgets are those of revision A.
 
-.. list-table:: Revision B's insertion delays, in ps (``clock_latency.txt`` of its hand-off views, ECO 8)
+.. list-table:: Revision B's insertion delays, in ps (``clock_latency.txt`` of its hand-off views, ECO 9)
    :header-rows: 1
 
    * - Clock
@@ -459,53 +485,102 @@ and reset and configuration sequence. What differs:
      - Latest sink
    * - core_clk
      - SS
-     - 155.0
-     - 221.4
-     - 276.9
+     - 153.7
+     - 224.7
+     - 284.8
    * - mac_clk
      - SS
-     - 129.4
-     - 146.2
-     - 161.9
+     - 128.4
+     - 139.5
+     - 152.3
    * - core_clk
      - TT
-     - 119.4
-     - 172.7
-     - 225.2
+     - 118.4
+     - 176.2
+     - 238.7
    * - mac_clk
      - TT
-     - 98.2
-     - 109.9
-     - 123.0
+     - 98.3
+     - 105.2
+     - 115.9
    * - core_clk
      - FF
-     - 100.3
-     - 147.1
-     - 201.4
+     - 99.5
+     - 150.8
+     - 217.3
    * - mac_clk
      - FF
-     - 80.7
-     - 89.8
-     - 101.9
+     - 81.5
+     - 86.5
+     - 96.1
 
-Revision B's figures from sign-off 11 on ECO 8's database (``runs/signoff_11.rst``): setup +10.8 ps at SS, from
-``u_parse.cfg_address_q[1]`` into the registers unit; hold +10.1 ps at FF; worst signal slew 279.3 ps at SS; clock
-slew at most 55.9 ps at TT; block power 25.58 mW; static IR drop 0.91% on VDD and 0.87% on VSS, so what is left for
-the chip is revision A's. With the board's BUFx4 on the clock port, ``make tree-report`` gave a register mean of
-246.7 ps, a latest register of 290.4 ps (limit 350) and a register skew of 71.6 ps at SS. The hand-off netlist read
-with its SPEF gave setup +10.8 ps and hold +33.7 ps at SS in functional mode. ``make handoff`` builds revision B's
-views into ``build/handoff/eco`` from the ECO's final database, which took about 3 min on 4 threads for ECO 8.
-``make idle-power`` gave revision B 0.418 mW in idle against 4.062 mW on the workload (10.29%).
+.. list-table:: Revision B's figures on ECO 9's final database
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Figure
+     - Revision B
+     - Run
+   * - Setup at SS, functional
+     - +1.6 ps, ``tim_strobe`` to the enable of the builder's unit clock gate; recovery of ``core_rst_n`` +31.4 ps
+     - sign-off 12
+   * - Setup at SS, shift
+     - +405.0 ps
+     - sign-off 12
+   * - Hold at FF, both modes
+     - +10.1 ps, ``g_lane[1].u_lane.writeback_q[8]`` to the scan input of ``g_lane[1].u_lane.conflict_q[55]``
+     - sign-off 12
+   * - Signal slew
+     - 302.0 ps at SS, at the input of the change's ``eco_184``, within Liberty's 320 ps and over the plan's 288 ps
+     - sign-off 12
+   * - Clock slew at TT
+     - 52.0 ps at ``u_parse.cfg_data_q[6]``'s clock pin (limit 60)
+     - sign-off 12
+   * - Block power at TT
+     - 25.56 mW, with 1.2 mW added for each SRAM
+     - sign-off 12
+   * - Static IR drop, VDD / VSS
+     - 0.91% / 0.86%, which leaves 1.09% and 1.14% for the chip
+     - sign-off 12
+   * - Register clock at SS, board's BUFx4 on the port
+     - mean 249.4 ps, latest 298.4 ps (limit 350), skew 68.1 ps (limit 80)
+     - ``make tree-report``
+   * - Register clock at FF
+     - mean 159.9 ps, latest 217.7 ps, skew 78.2 ps
+     - ``make tree-report``
+   * - Idle power
+     - 0.440 mW in idle against 4.030 mW on the workload, 10.91% (limit 15%)
+     - ``make idle-power``
+   * - SLVT share
+     - 5,083 of 40,180 standard cells, 12.7% (limit 28%)
+     - ``make slvt-check``
+   * - Hold-repair cells
+     - 682, of which 88 on scan inputs
+     - ``make scan-hold``
+   * - Scan enable slew, SS / TT / FF
+     - 165.0 / 125.5 / 109.6 ps, at the SE pin of the added ``u_regs.late_rows_dropped_q[14]``
+     - ``make scan-hold``
+
+On ECO 9 the chains cross 244 times within a gated branch, 63 times within a region and 11 times between regions,
+the latest capture clock arriving 29.4, 30.2 and 13.0 ps after its launch clock at SS (``make tree-report``). The
+hand-off netlist read with its SPEF has a clock at all 5,653 register clock pins in both modes. ``make handoff``
+builds revision B's views into ``build/handoff/eco`` from the ECO's final database, which took about 3 min on 4
+threads for ECO 9.
 
 Open items
 ----------
 
-Both revisions are signed off with the RTL of commit fce313e. ``signoff run --record`` and then ``signoff run
---release`` gave ``SIGNOFF PASS`` on revision A (route 8's database) and on revision B (ECO 8's database) in
-sign-off 11 (``runs/signoff_11.rst``), run in the working checkout. The project's own checks passed on each there: the tree report with its chain order, four-state
-simulation, scan shift simulation, SLVT share, idle power and clock gate check (on the bench runs, at three more
-clock phases, and on the final netlist, with all 95 gate cells watched), and on revision A the floorplan check,
-whose floorplan revision B keeps. ``make signoff`` from a clean checkout was not run on these databases.
+Revision A is signed off with the RTL of commit 5cfdba9. ``signoff run signoff/smc.toml --record`` at commit
+748c8cc gave ``SIGNOFF PASS smc-base`` on route 9's database in sign-off 12, run in the working checkout, and
+``signoff run --release`` at commit d20f7c5 gave it again (30 passed). The project's own checks passed on route 9 there: the floorplan check,
+the tree report with its chain order, four-state simulation, scan shift simulation, SLVT share (12.7%), idle power
+and clock gate check (on the bench runs, at three more clock phases, and on the final netlist, with all 95 gate
+cells watched, under the gate rules of commit 9649269). Revision B is signed off with the same RTL and revision
+B's patches: ``signoff run signoff/smc-eco-scan.toml --record`` gave ``SIGNOFF PASS smc-eco`` on ECO 9's database
+in sign-off 12, in the same checkout (``runs/signoff_12.rst``). The tree report with its chain order, four-state
+simulation, scan shift simulation, SLVT share (12.7%), idle power and clock gate check (15 bench runs, three more
+clock phases and the final netlist, with all 95 gate cells watched) passed on ECO 9, which keeps the floorplan of
+its base, route 9, and ``signoff run --release`` at commit 1d25091 gave it again (30 passed). ``make signoff`` from a clean checkout was not run on these databases.
 
 .. list-table::
    :header-rows: 1
@@ -515,24 +590,25 @@ whose floorplan revision B keeps. ``make signoff`` from a clean checkout was not
      - Figure (run)
      - Effect on integration
    * - Hold margin
-     - +9.9 ps at FF inside the block in revision A, +10.1 ps in revision B (sign-off 11), against the plan's
+     - +6.8 ps at FF inside the block in revision A and +10.1 ps in revision B (sign-off 12), against the plan's
        6 ps; the worst hold paths are scan inputs.
      - Flat timing at the top can read hold inside a block a few ps worse than the block alone, so the chip's flat
        analysis must cover the block's hold paths.
    * - Setup margin
-     - +41.8 ps at SS in revision A (the recovery of ``core_rst_n``; +69.0 ps on register paths) and +10.8 ps
-       in revision B (``u_parse.cfg_address_q[1]`` into the registers unit, which the change touches)
-       in revision B (sign-off 11).
-     - None at the ports; the paths are inside the block.
+     - +36.7 ps at SS in revision A (the recovery of ``core_rst_n``; +38.3 ps from ``tim_strobe`` to the builder's
+       unit clock gate, +58.3 ps on register paths) and +1.6 ps in revision B (``tim_strobe`` to the same gate's
+       enable; +31.4 ps on the recovery of ``core_rst_n``), both in sign-off 12.
+     - The worst paths of both revisions start at the ports ``core_rst_n`` and ``tim_strobe``, and their margins
+       hold only while the top meets those inputs' budgets. Revision B's ``tim_strobe`` path has 1.6 ps to spare
+       at SS, so the top must meet the 450 ps budget of ``tim_*`` in full.
    * - Clock slew
-     - 55.5 ps at TT at ``port_map[74]``'s clock pin in revision A against the limit of 60 ps (sign-off 11).
+     - 48.7 ps at TT at ``u_parse.cfg_data_q[6]``'s clock pin in revision A against the limit of 60 ps (sign-off
+       12).
      - None at the ports.
-   * - Keep fault class order
-     - The views hold the RTL of commit fce313e, which counts a message with a wrong ``ing_tkeep`` on its first or
-       second beat as malformed even where its type, eAxC or direction puts it in another class first
-       (``runs/keep_class_1.rst``). The RTL at the head of main mends that and is not laid out yet.
-     - ``MSG_OTHER``, ``MSG_UNKNOWN_EAXC`` and ``SEQ_GAPS`` can read low for such messages until new views are
-       built; nothing else at the ports changes.
+   * - Signal slew
+     - 302.0 ps at SS at the input of the change's ``eco_184`` in revision B, within Liberty's 320 ps and over the
+       plan's 288 ps (sign-off 12). Revision A's worst is 268.9 ps.
+     - None at the ports.
    * - SRAM layout
      - The GDS holds empty ``fakeregfile_128x64`` cells.
      - The memory's layout must be merged at the top before DRC and LVS there.

@@ -221,7 +221,10 @@ stands at the centre. Each buffer of the tree is sized by its estimated load (BU
 BUFx8 up to 26 fF, BUFx12f up to 45 fF, else BUFx16f, all SLVT), and gate cells alike (ICGx3, ICGx5, ICGx8DC). No
 dummy loads are used. Regions are then balanced to the latest region by latency buffers between the region gate and
 the region driver, a branch more than 24 ps early takes one below its gate, and each leaf is sized a step towards
-the latest leaves. The tree is routed on M4 to M7 with the router's default rule for clock nets. A double-width,
+the latest leaves. These are placement estimates, so the route repair balances the tree again by the extracted
+wires: a leaf buffer whose earliest register arrives more than 72 ps (slow corner, late derate) before the latest
+register takes a BUFx2 delay buffer in front of it, in up to three rounds (route 9: 224 buffers in front of 149
+leaves, register skew from 95.7 to 66.0 ps at SS; runs/route_9.rst). The tree is routed on M4 to M7 with the router's default rule for clock nets. A double-width,
 double-spacing rule on the trunk, from the pins through the region gates to the region drivers' nets, left 38
 markers on trunk nets in detailed routing (runs/clock_power_3.rst), so it is off (``CLOCK_TRUNK_NDR``) and the
 trunk's delay is held by its short wires and strong cells instead.
@@ -421,7 +424,9 @@ provides the compile point at the issue control, the valid and ready row interfa
 pass, the free area around the issue control, spare room in every chain and a reserved counter address.
 
 The change is made as an ECO on the routed database of revision A. Revision B's RTL is synthesized as revision A's
-is, and the nets where the change enters are kept by name in both RTLs (the expander's push and entry writes, the
+is, and once more with ABC's area script for the cone step, whose copied gates are then mapped again for area as one
+block and proved equal by SAT (route 9: 320 gates from the delay-mapped netlist, 213 this way; runs/eco_9.rst); the
+nets where the change enters are kept by name in both RTLs (the expander's push and entry writes, the
 issue control's take, read enables and merge take, the registers' read data and response, and the unit enables).
 SAT sweeping of the database's netlist against revision B's finds each changed endpoint, and each kept net whose
 function changed is patched in place before any other patch is tried. The added flops hang on the leaf net of the
@@ -444,3 +449,6 @@ the later half of its flops in chain order moves to a new leaf buffer of the sam
 same net, which keeps each chain entering each leaf once. The changed nets are routed again, and the round fails if
 an extraction of the result still reads a pin of a split net above 57 ps. The base flops that move are written out
 for revision B's [frozen] except list. Both rounds come before the last hold round, which times what they changed.
+A last setup round then takes the slowest cell of the worst path to its SLVT flavour of the same footprint while the
+slack at SS is under 3 ps, the change's cells first, at most six, undoing a swap that takes hold at FF under 9 ps; no
+cell moves and no wire changes.

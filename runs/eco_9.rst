@@ -99,8 +99,9 @@ region level; the parser leaf that launches it sits behind two of the base's ske
 (``latency_skew_108`` and ``latency_skew_196``), 47 ps of launch delay. The change's cells alone could not close it
 (-4.1 ps, six RSZ-0075 warnings on the base's drivers).
 
-The rehang round hung the drop counter's flops on ``clkbuf_eco_sink_5`` (11, fed from ``clknet_balance_regs``),
-and one flop each on five more new leaf buffers, two of them fed from the base's skew delay nets; the chains hold
+The rehang round hung 11 added flops, most of them the drop counter's, on ``clkbuf_eco_sink_5`` (fed from
+``clknet_balance_regs``), and one flop each on five more new leaf buffers, three of them fed from the base's skew
+delay nets (``clknet_latency_skew_67``, ``_173`` and ``_176``); the chains hold
 297, 355, 355, 356, 357, 357, 355, 356, 355, 358, 368, 355, 355, 358, 355 and 348 flops.
 
 Count

@@ -478,3 +478,21 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - 5,325 (sign-off cell area); 224 delay buffers in front of 149 leaves
      - route_9
+   * - ECO 9: revision B on route 9 (``make eco``), four starts
+     - final database and GDS; 293 added, 1 resized, 59 removed; the cone step copies from an area-mapped synthesis and maps the gates again for area (320, 284, then 213 gates); a last round swaps one base buffer to SLVT
+     - +1.6 (SS, sign-off); +6.7 (flow)
+     - 0
+     - +10.1 at FF (sign-off and flow)
+     - none
+     - 0 markers
+     - as route 9 with the change; six added leaf buffers
+     - eco_9
+   * - Sign-off 12: route 9 and ECO 9, ``signoff run --record`` at 748c8cc and 477d74a, ``--release`` at d20f7c5 (revision A) and 1d25091 (revision B)
+     - ``SIGNOFF PASS smc-base`` and ``SIGNOFF PASS smc-eco``; every own check passed on both
+     - +36.7 / +1.6 (SS, sign-off)
+     - 0
+     - +6.8 / +10.1 at FF (sign-off)
+     - none
+     - 0 markers
+     - 5,325 / 5,352.6 (sign-off cell area); 645 / 682 hold cells
+     - signoff_12
