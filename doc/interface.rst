@@ -304,6 +304,8 @@ counts as a row update.
 Each message counts at most once in ``MSG_OTHER``, ``MSG_UNKNOWN_EAXC`` or ``MSG_MALFORMED``, in the first
 class that applies in this order: a wrong revision or C bit (malformed), a message type other than 2 and 192
 (other), an unknown eAxC (unknown), uplink or another section type (other), and then any other fault (malformed).
+A message with a wrong ``ing_tkeep`` on its first beat is judged by that beat alone, so it is never counted as uplink
+or of another section type.
 A fault found after the message has been counted adds nothing.
 
 A section's fields are complete once its last byte, including its extensions, is read. Its arrival is the core cycle

@@ -257,6 +257,11 @@ def message_structure(beats, aborted):
             # found as its word is read, before a section ending in that word arrives, so that section is not left open
             if keep != 0xFF:
                 structure.faults.append((k, k - 1, 'tkeep %02X on a beat that is not the last' % keep))
+                if k == 0:
+                    # the faulty word ends the message: judged by its first word alone, it is never uplink or of
+                    # another section type (later faults leave every field that the class order reads in place)
+                    data += chunk
+                    break
             data += chunk
         elif keep == 0xFF:
             data += chunk

@@ -131,6 +131,11 @@ def test_keep_fault(folder):
     assert [fault[0] for fault in structure.faults] == [3]
     records.append(('M', 3000, message, {3: 0x7F}))
 
+    # a fault on the first beat leaves dataDirection and sectionType unread, so the header is incomplete
+    uplink = model.cplane_message(0x100, 0, 0, 0, 0, 0, sections, direction=0, section_type=6)
+    structure = model.message_structure(model.to_beats(uplink, {0: 0x7F}), False)
+    assert structure.eaxc == 0x100 and structure.header_missing and not hasattr(structure, 'direction')
+
     # the fault is in word 3, inside a section that ends in word 4
     grouped = model.section(60, 16, 1, extensions=[model.extension6(6, 0b11, 0x3FFF)])
     records.append(('M', 3200, cplane(first + 2, 0x101, 0, 0, [model.section(0, 10, 2), grouped]), {3: 0x00}))

@@ -496,3 +496,12 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - 5,325 / 5,352.6 (sign-off cell area); 645 / 682 hold cells
      - signoff_12
+   * - Keep class 2: a keep fault on the first beat, judged by that beat alone (``make keep-class``, model and bench only)
+     - two added messages fail against the old model (``MSG_OTHER`` 2, expected 4); pass on both revisions' RTL once the model judges such a message by its first word
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not synthesized
+     - keep_class_2

@@ -2,7 +2,7 @@
 """Stimulus of the keep-class run: messages with a FIFO word that carries the fault flag, which the class order of
 the interface specification (Ingress stream) judges by that word's own data before the fault.
 
-Four carry a wrong ing_tkeep. The others are cut by a MAC reset (MAC reset alone) right after their first beat, so
+Six carry a wrong ing_tkeep. The others are cut by a MAC reset (MAC reset alone) right after their first beat, so
 the abort word is their second word and is read where the C-plane header ends. Each cut is followed by readbacks
 taken in the first cycle ing_tready is high again.
 
@@ -66,6 +66,13 @@ def run_keep_class():
     sender.cplane(ids[1], slot, 2, [cases.plain(10, 20, 1)],
                   'sequence gap and tkeep 7F on the first beat: the gap counts, and the message is malformed',
                   skip=3, keeps={0: 0x7F})
+    # the first beat's word ends the message, so dataDirection and sectionType in the second word are never read
+    sender.cplane(ids[0], slot, 2, [cases.plain(10, 20, 1), cases.plain(40, 20, 1)],
+                  'uplink with tkeep 7F on its first beat: judged by that beat alone, malformed',
+                  direction=0, keeps={0: 0x7F})
+    sender.cplane(ids[0], slot, 2, [cases.plain(10, 20, 1), cases.plain(40, 20, 1)],
+                  'section type 6 with tkeep 7F on its first beat: judged by that beat alone, malformed',
+                  section_type=6, keeps={0: 0x7F})
 
     malformed = cases.COUNTER['MSG_MALFORMED']
     unknown = cases.COUNTER['MSG_UNKNOWN_EAXC']

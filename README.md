@@ -69,10 +69,14 @@ Main carries release 1.2's implementation with six changes, laid out once more o
   only the sections that end before it stay accepted (interface specification, C-plane messages). Releases 1.0 to
   1.2 held the fault until the last word and merged the sections in between.
 - Class order: the parser judges a word that carries the fault flag by its own data at the header and C-plane
-  words, and checks the sequence there, so a keep fault in a message's first two beats counts as other, unknown or
-  a sequence gap where the header says so, and as malformed only after them (interface specification, Ingress
-  stream). The MAC side's abort word after a MAC reset carries a downlink type 1 header half, so that a message cut
-  after its first beat still counts as malformed. `make keep-class` runs both kinds of fault-flagged word.
+  words, and checks the sequence there. A keep fault on a message's first beat ends the message at its first word,
+  which alone is judged: the message counts as other (message type) or unknown (eAxC) where that word says so and
+  otherwise as malformed, never as uplink or of another section type, and its sequence is checked. A keep fault on
+  the second beat counts as other where the first two words say so (message type, dataDirection, sectionType),
+  unknown where the first word says so, and otherwise as malformed, after the sequence check (interface
+  specification, Ingress stream). The MAC side's abort word after a MAC reset carries a downlink type 1 header
+  half, so that a message cut after its first beat still counts as malformed. `make keep-class` runs both kinds of
+  fault-flagged word.
 - Extension 6: rbgSize follows the O-RAN table, codes 1 to 7 giving groups of 1, 2, 3, 4, 6, 8 and 16 PRBs, and
   only code 0 is malformed. The expander lays the mask out from startPrbc in its decode stage, which keeps the
   pipeline's depth. The reference model, the specification, revision B's patches and the first RTL that `make
@@ -182,7 +186,7 @@ with the ASAP7 platform (`$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout and
 | `make ci` | The test command, run by `.ci/run`: lock, model test, cases, the keep-class run, design, bench and mutants, the flow through placement with its checks, and the early sign-off run |
 | `make bench` | Every bench run in Verilator, with times |
 | `make compare-first` | Every output of every bench run, cycle for cycle, against the first passing RTL with the later repairs applied |
-| `make keep-class` | Messages whose FIFO word carries the fault flag, by a wrong `ing_tkeep` or by a MAC reset right after the first beat, that the class order judges before the fault; generated with the cases' helpers and run on the bench against the model |
+| `make keep-class` | Messages whose FIFO word carries the fault flag, by a wrong `ing_tkeep` or by a MAC reset right after the first beat, that the class order judges before the fault, among them uplink and section type 6 messages with the fault on their first beat, judged by that beat alone; generated with the cases' helpers and run on the bench against the model |
 | `make xcheck`, `make scan-sim`, `make slvt-check` | The project's own checks |
 | `make place`, `make backend` | The flow to placement, and on to the routed GDS |
 | `make signoff` | Every stage from a clean checkout to GDS and revision B's ECO, then sign-off of both revisions and the project's own checks on each; `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv` |
