@@ -127,6 +127,9 @@ $(ECO_WORK)/5_3_rehang.odb: $(ECO_WORK)/5_2_repair.odb $(ECO_BASE_DIR)/6_final.d
 # The specification bounds that slew at 60 ps; the flow's extraction read ECO 6's worst pin as sign-off did (62.7 ps).
 ECO_CLOCK_SLEW_TARGET_PS ?= 57
 ECO_HOLD_INPUT = $(if $(filter tree,$(SMC_SCAN)),5_3_clock,5_3_rehang)
+# the last hold round first sizes up drivers whose net has an input pin above this slew, the base route repair's
+# target for the plan's 288 ps (flow/eco_hold.tcl)
+ECO_SLEW_TARGET_PS ?= $(SLEW_TARGET_PS)
 
 $(ECO_WORK)/5_3_clock.odb: $(ECO_WORK)/5_3_rehang.odb flow/eco_clock.tcl flow/eco_apply.tcl flow/repair_route.tcl
 	$(call eco_openroad,repair_route.tcl,5_3_extract,SMC_INPUT_ODB=$< SMC_REPAIR_STEP=extract \
@@ -140,7 +143,8 @@ $(ECO_WORK)/5_4_hold.odb: $(ECO_WORK)/$(ECO_HOLD_INPUT).odb flow/eco_hold.tcl fl
 	$(call eco_openroad,repair_route.tcl,5_4_extract,SMC_INPUT_ODB=$< SMC_REPAIR_STEP=extract \
 	  SMC_SPEF=$(ECO_WORK)/$(ECO_HOLD_INPUT).spef SMC_RCX_RULES=$(BACKEND_PLATFORM)/rcx_patterns.rules)
 	$(call eco_openroad,eco_hold.tcl,5_4_hold,SMC_HOLD_STEP=hold SMC_INPUT_ODB=$< SMC_OUTPUT_ODB=$@ \
-	  SMC_SPEF=$(ECO_WORK)/$(ECO_HOLD_INPUT).spef SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
+	  SMC_SPEF=$(ECO_WORK)/$(ECO_HOLD_INPUT).spef SMC_ECO_SLEW_TARGET_PS=$(ECO_SLEW_TARGET_PS) \
+	  SMC_FILL_CELLS="$(call backend_orfs_value,FILL_CELLS)")
 
 # database, DEF, netlist, abstract and extraction, as the base writes them
 # the last setup round: SLVT flavours on the worst path, no cell moved and no wire changed (flow/eco_setup.tcl); at

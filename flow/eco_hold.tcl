@@ -419,6 +419,69 @@ read_spef -corner slow $::env(SMC_SPEF)
 read_spef -corner fast $::env(SMC_SPEF)
 report_stage "repaired and routed"
 
+# Slew by the extraction of the rehang round's result. The rehang round restitches the moved flops, so a flop's
+# output can take a scan input far from its other loads after the repair round judged its slew: on ECO 9 the
+# output of u_regs.late_rows_dropped_q[10] (an added SDFHx1) also fed a scan input 55 um away, and its slew at SS
+# was 302.0 ps at the change's eco_184, over the plan's 288 ps (sign-off 12). As in the base's route repair, a
+# driver whose net has an input pin above SMC_ECO_SLEW_TARGET_PS at either corner takes the next size of its own
+# family and flavour, in up to three rounds; a base cell so sized counts as resized against the change's bound.
+# A family that the resizer may not use stays open to its own cells: the flow places the scan flops (SDFH) itself,
+# and the driver above is one.
+# slews as the timer reports them, in the Liberty's picoseconds
+set slew_target $::env(SMC_ECO_SLEW_TARGET_PS)
+set dont_use_masters {}
+foreach pattern $::env(SMC_DONT_USE) {
+  foreach lib_cell [get_lib_cells -quiet */$pattern] {
+    dict set dont_use_masters [get_name $lib_cell] 1
+  }
+}
+proc next_size {master} {
+  if {![regexp {^(.+?)x(\d+)(p\d+)?(f|DC)?_ASAP7_75t_(\w+)$} $master -> base drive fraction suffix flavour]} {
+    return ""
+  }
+  set current [expr {$drive + ($fraction eq "" ? 0 : 0.5)}]
+  set best ""
+  set best_drive ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach cell [$library getMasters] {
+      set name [$cell getName]
+      if {![regexp {^(.+?)x(\d+)(p\d+)?(f|DC)?_ASAP7_75t_(\w+)$} $name -> other_base other_drive other_fraction \
+              other_suffix other_flavour]} continue
+      if {$other_base ne $base || $other_flavour ne $flavour} continue
+      if {[dict exists $::dont_use_masters $name] && ![dict exists $::dont_use_masters $master]} continue
+      set value [expr {$other_drive + ($other_fraction eq "" ? 0 : 0.5)}]
+      if {$value > $current && ($best_drive eq "" || $value < $best_drive)} {
+        set best $name
+        set best_drive $value
+      }
+    }
+  }
+  return $best
+}
+# the drivers of signal nets with an input pin above the target, each with its worst input slew
+proc slow_drivers {block target} {
+  set drivers [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $target} {
+      dict set drivers [[$driver getInst] getName] $worst
+    }
+  }
+  return $drivers
+}
+
 set margin_ps 10
 set worst 1.0
 foreach corner {slow fast} {
@@ -427,7 +490,10 @@ foreach corner {slow fast} {
     set worst $slack
   }
 }
-if {$worst * 1e12 >= $margin_ps} {
+set slow [slow_drivers $block $slew_target]
+utl::info FLW 913 [format "%d drivers with an input pin above the slew target of %s ps" [dict size $slow] \
+  $::env(SMC_ECO_SLEW_TARGET_PS)]
+if {$worst * 1e12 >= $margin_ps && [dict size $slow] == 0} {
   utl::info FLW 991 [format "hold WNS %.1f ps is within the margin of %d ps; the database passes unchanged" \
     [expr {$worst * 1e12}] $margin_ps]
   write_db $::env(SMC_OUTPUT_ODB)
@@ -438,6 +504,28 @@ set pins_before [net_pins $block]
 set cells_before [cell_places $block]
 remove_fillers
 global_route -start_incremental
+for {set round 1} {$round <= 3 && [dict size $slow] > 0} {incr round} {
+  set sized 0
+  dict for {name slew} $slow {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set bigger [next_size $master]
+    if {$bigger eq ""} {
+      utl::warn FLW 914 [format "slew %.1f ps on the net of %s (%s), no larger size to take" $slew $name $master]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    utl::info FLW 915 [format "slew %.1f ps on the net of %s: %s to %s" $slew $name $master $bigger]
+    incr sized
+  }
+  # the timer follows each swap on the same extracted wires
+  if {$sized == 0} break
+  set slow [slow_drivers $block $slew_target]
+}
+if {[dict size $slow] > 0} {
+  utl::warn FLW 916 "[dict size $slow] drivers still have an input pin above the slew target on the extracted wires"
+}
+report_stage "drivers sized for slew"
 repair_timing -hold -hold_margin $margin_ps -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 report_stage "hold repaired by the final wires"
 place_changed $block $cells_before
