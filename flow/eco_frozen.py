@@ -4,7 +4,8 @@ resized or moved.
 
 The list holds patterns for the leaf clock buffers that revision B adds (entries with a '*'), each only while it
 matches a cell that the count lists as added, and the name of every base cell that the ECO removed, resized or moved,
-as the cell count's report lists them, less a cell only swapped to another threshold voltage in place, and, with --clock-report, of every
+as the cell count's report lists them, less a cell resized in place (another size or threshold voltage at the same
+origin), and, with --clock-report, of every
 base flop that the ECO's clock slew round moved to a split leaf (its 'reclocked' lines). Without --write, a list that differs fails with the
 list it should hold; with --write, the entries in the configuration are replaced by those the report gives,
 and the configuration notes that this script wrote them.
@@ -20,23 +21,16 @@ EXCEPT = re.compile(r'^except = \[(?P<body>.*?)\]\n', re.MULTILINE | re.DOTALL)
 KINDS = ("removed", "resized", "moved")
 
 
-FLAVOUR = re.compile(r"^(.+_ASAP7_75t_)(L|R|SL)$")
-
 # the patterns of cells that the ECO may add; each stands in the list only when it matches an added cell, since
 # sign-off fails an except entry that matches no change
 PATTERNS = ("clkbuf_eco_sink_*", "clkbuf_leaf_eco_split_*")
 
 
-def flavour_swap(old, new):
-    """A master changed to another threshold voltage of the same cell: same footprint and pins."""
-    first = FLAVOUR.match(old)
-    second = FLAVOUR.match(new)
-    return bool(first and second and first.group(1) == second.group(1))
-
-
 def removed_cells(report):
-    """Base cells that the ECO removed, resized or moved, less those only swapped to another flavour in place, which
-    sign-off's frozen placement and clock tree do not see as changed; and the names of the cells that it added."""
+    """Base cells that the ECO removed, resized or moved, less those resized in place, which sign-off's frozen
+    placement and clock tree do not see as changed (ECO 9's SLVT swap of place4096 and ECO 10's SDFHx2 of
+    u_expand.row_set_q, each named in the list, failed it as matching no change); and the names of the cells that
+    it added."""
     names = []
     added = []
     with open(report) as handle:
@@ -54,9 +48,7 @@ def removed_cells(report):
         elif fields[0] == "resized" and fields[1] not in moved:
             if len(fields) != 4:
                 sys.exit(f"eco_frozen: unread line in {report}: {line}")
-            if flavour_swap(fields[2], fields[3]):
-                continue
-            names.append(fields[1].replace("\\", ""))
+            continue
         elif fields[0] in KINDS:
             names.append(fields[1].replace("\\", ""))
     return sorted(set(names)), added

@@ -34,8 +34,7 @@ except = ["clkbuf_eco_sink_*", "u_expand.decode_late_q*", "u_expand.row_late_q*"
   "_65346_", "_65349_", "_65350_", "_65351_", "_65352_", "_65353_", "_65354_", "_65355_", "_65356_", "_65360_",
   "_65361_", "_65362_", "_65365_", "_65366_", "_65367_", "_65623_", "_65816_", "_65817_", "_70337_", "_70338_",
   "_70341_", "_70342_", "_70343_", "_70344_", "_71679_", "_71680_", "_71925_", "_71926_", "_71927_", "_71928_",
-  "place3262", "place3370", "place3406", "place3798", "place3801", "place3958", "u_expand.row_set_q$_SDFFE_PP0P_",
-  "wire5094", "wire5095"]
+  "place3262", "place3370", "place3406", "place3798", "place3801", "place3958", "wire5094", "wire5095"]
 reason = "revision B adds registers, each a sink on a leaf net of the tree or, for registers placed far from every leaf buffer of their clock gate, on a leaf buffer of their own (clkbuf_eco_sink_*) fed from a leaf buffer's input net, and removes the gates that its changed logic leaves driving nothing; the removed gates are those that make eco lists as removed on the base's final database; a leaf net that the ECO's route takes above the clock slew target is split by a leaf buffer of the same cell (clkbuf_leaf_eco_split_*), and its later flops in chain order, listed by name, move to it; no leaf net was split in this revision"
 
 # revision B's own bound on the change
