@@ -65,7 +65,7 @@ BASE_CHECK_ARGS = ODB=$(BACKEND_DIR)/6_final.odb POWER_ODB=$(BACKEND_DIR)/6_fina
 ECO_OWN_CHECKS := tree-report xcheck scan-sim slvt-check idle-power gate-check
 ECO_CHECK_ARGS = ODB=$(abspath $(ECO_WORK)/6_final.odb) TREE_ODB=$(ECO_WORK)/6_final.odb \
   TREE_SPEF=$(ECO_WORK)/6_final.spef TREE_REPORTS=$(ECO_REPORTS) TREE_LOGS=$(ECO_LOGS) CHECKS_DIR=build/checks-eco \
-  POWER_DIR=build/power-eco POWER_ODB=$(ECO_WORK)/6_final.odb XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_LEAVE_OUT=smc_issue_checks.sv GATE_RTL=$(ECO_SRC)/rtl \
+  POWER_DIR=build/power-eco POWER_ODB=$(ECO_WORK)/6_final.odb XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_LEAVE_OUT=smc_issue_checks.sv GATE_RTL=$(ECO_SRC)/rtl GATE_TB=$(ECO_SRC)/tb/smc_tb.sv \
   BENCH_TESTS="$(ECO_BENCH_TESTS)"
 
 signoff: backend

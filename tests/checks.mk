@@ -38,14 +38,16 @@ slvt-check:
 # and every gate cell of the netlist must be watched.
 GATE_RTL ?= rtl
 GATE_RULES ?= tests/assertions/smc_gate_rules.sv
+# the bench that gate-check compiles; revision B's checks name its patched copy
+GATE_TB ?= tb/smc_tb.sv
 GATE_NETLIST_TESTS ?= idle
 
 .PHONY: gate-check
 
 gate-check:
-	tests/gates/gate_check.sh $(GATE_RTL) $(GATE_RULES) $(CHECKS_DIR)/gate-check $(BENCH_TESTS)
+	GATE_TB=$(GATE_TB) tests/gates/gate_check.sh $(GATE_RTL) $(GATE_RULES) $(CHECKS_DIR)/gate-check $(BENCH_TESTS)
 	$(if $(or $(NETLIST),$(ODB)),$(checks_write_netlist))
-	$(if $(or $(NETLIST),$(ODB)),FLOW_HOME=$(FLOW_HOME) tests/gates/gate_netlist.sh $(CHECKS_NETLIST) $(GATE_RULES) \
+	$(if $(or $(NETLIST),$(ODB)),FLOW_HOME=$(FLOW_HOME) GATE_TB=$(GATE_TB) tests/gates/gate_netlist.sh $(CHECKS_NETLIST) $(GATE_RULES) \
 	  $(CHECKS_DIR)/$@/netlist-run $(GATE_NETLIST_TESTS))
 
 # the clock network's power by kind of cell, from the activity of both idle-power runs

@@ -6,9 +6,12 @@ rtl=$1
 rules=$2
 work=$3
 shift 3
+# the bench: tb/smc_tb.sv, or revision B's patched copy
+bench=${GATE_TB:-tb/smc_tb.sv}
 
 command -v verilator > /dev/null || { echo "gate-check: verilator not found"; exit 1; }
 [ -f "$rules" ] || { echo "gate-check: no rules $rules"; exit 1; }
+[ -f "$bench" ] || { echo "gate-check: no bench $bench"; exit 1; }
 sources=$(ls "$rtl"/*.sv 2> /dev/null)
 [ -n "$sources" ] || { echo "gate-check: no sources in $rtl"; exit 1; }
 rm -rf "$work"
@@ -22,7 +25,7 @@ build() {
     shift
     mkdir -p "$dir"
     verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module smc_gate_tb -j 4 -Mdir "$dir/obj" \
-        "$rtl"/sim/fakeregfile_128x64.sv "$rtl"/sim/ICGx1_ASAP7_75t_R.sv "$@" "$rules" tb/smc_tb.sv tests/gates/gate_tb.sv \
+        "$rtl"/sim/fakeregfile_128x64.sv "$rtl"/sim/ICGx1_ASAP7_75t_R.sv "$@" "$rules" "$bench" tests/gates/gate_tb.sv \
         > "$dir/build.log" 2>&1 || { tail -20 "$dir/build.log"; echo "gate-check: build in $dir failed"; return 1; }
 }
 

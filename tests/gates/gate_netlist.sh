@@ -6,12 +6,15 @@ netlist=$1
 rules=$2
 work=$3
 shift 3
+# the bench: tb/smc_tb.sv, or revision B's patched copy
+bench=${GATE_TB:-tb/smc_tb.sv}
 
 for tool in verilator python3; do
     command -v $tool > /dev/null || { echo "gate-check netlist: $tool not found"; exit 1; }
 done
 [ -f "$netlist" ] || { echo "gate-check netlist: no netlist $netlist"; exit 1; }
 [ -f "$rules" ] || { echo "gate-check netlist: no rules $rules"; exit 1; }
+[ -f "$bench" ] || { echo "gate-check netlist: no bench $bench"; exit 1; }
 [ -d "${FLOW_HOME:-}/platforms/asap7/verilog/stdcell" ] || { echo "gate-check netlist: no kit models under FLOW_HOME"; exit 1; }
 [ $# -gt 0 ] || { echo "gate-check netlist: no test named"; exit 1; }
 
@@ -29,7 +32,7 @@ if grep -q '#0\.01' "$work/cells.v"; then
 fi
 
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module smc_gate_tb -j 4 -Mdir "$work/obj" \
-    "$work/cells.v" rtl/sim/fakeregfile_128x64.sv "$netlist" "$rules" tb/smc_tb.sv tests/gates/gate_tb.sv \
+    "$work/cells.v" rtl/sim/fakeregfile_128x64.sv "$netlist" "$rules" "$bench" tests/gates/gate_tb.sv \
     > "$work/build.log" 2>&1 || { grep -m 5 '%Error' "$work/build.log"; echo "gate-check netlist: build failed"; exit 1; }
 
 # the same verdict as on the RTL, and each run lists the cells that it watched
