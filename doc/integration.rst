@@ -10,9 +10,11 @@ the SMC design plan.
 Every figure below names the run that made it. This note describes the block as built on main: release 1.2's
 region tree (SMC design plan, Clocks, Region tree) and chains in the tree's order (plan, Scan), with the RTL repairs
 of the ingress keep fault, of its class order and of the extension 6 group sizes, on a die of 1.6 to 1. Revision A's
-figures come from route 9 (the RTL of commit 5cfdba9), from sign-off 12 on its final database and from its hand-off
-views. Revision B's figures come from ECO 9 on route 9's final database (the same RTL with revision B's patches),
-from sign-off 12 on ECO 9's final database and from ECO 9's hand-off views. Release 1.2 is described by this note as
+figures come from route 9 (the RTL of commit 5cfdba9), from sign-off 13 on its final database and from its hand-off
+views. Revision B's figures come from ECO 10 on route 9's final database (the same RTL with revision B's patches),
+from sign-off 13 on ECO 10's final database and from ECO 10's hand-off views. Sign-off 13 rebuilt both from a clean
+checkout (runs/signoff_13.rst); its route 9 is the database of sign-off 12, so figures of revision A that name
+sign-off 12 hold for it unchanged. Release 1.2 is described by this note as
 it stands at commit 6d2f851, release 1.1 as at commit da46d22, and release 1.0 as at commit eeaf5f3; all three carry
 the two RTL faults.
 
@@ -72,8 +74,8 @@ Read together at SS, the netlist, the SPEF and the functional constraints give a
 core reset synchronizer. In sign-off 12 the worst setup path from another input has +38.3 ps (``tim_strobe`` to the
 enable of the builder's unit clock gate), and the worst from a register +58.3 ps (``u_parse.sec_symbol_q[1]`` to the
 enable of an expander entry's clock gate). Under the shift constraints the views give +406.5 ps, and hold +8.6 ps in
-both modes, as sign-off 12 does at SS. Revision B's views (``make handoff`` on ECO 9) give a functional setup slack
-of +1.6 ps, +405.0 ps in shift and hold +33.2 ps in both modes, again equal to sign-off 12 at SS. Revision B's worst
+both modes, as sign-off 12 does at SS. Revision B's views (``make handoff`` on ECO 10) give a functional setup slack
+of +1.6 ps, +405.0 ps in shift and hold +33.2 ps in both modes, again equal to sign-off 13 at SS. Revision B's worst
 setup path is the one from ``tim_strobe`` to the enable of the builder's unit clock gate, and its recovery of
 ``core_rst_n`` has +31.4 ps.
 
@@ -441,7 +443,7 @@ The SRAM has a typical Liberty only, which every corner takes. These figures res
 * the SRAM clock pins' load on the tree, and so the earliest sink of ``core_clk`` at SS and FF;
 * the block's power (25.54 mW), the IR drop figures above and the power of four instances;
 * idle power against the workload, 10.96% for revision A and 10.91% for revision B (``make idle-power`` on route 9
-  and on ECO 9 in sign-off 12).
+  and on ECO 10 in sign-off 13).
 
 Revisions A and B
 -----------------
@@ -453,29 +455,31 @@ and reset and configuration sequence. What differs:
 * register 0x004E reads ``LATE_ROWS_DROPPED`` (16 bits, saturating) in revision B and 0 in revision A, and late
   sections of the slot last handed off merge their rows from the compile point plus two;
 * the scan chains: revision B adds 25 registers to chains 3, 4, 5, 7, 9, 10 and 13, which then hold 356, 357, 357,
-  356, 358, 368 and 358 flops (traced in ECO 9's hand-off netlist), so the longest holds 368 against 355 in revision
+  356, 358, 368 and 358 flops (traced in ECO 10's hand-off netlist), so the longest holds 368 against 355 in revision
   A (route 9), and chains 3, 7, 9, 10 and 13 no longer invert. Chain ports and clocks are unchanged. ``make
-  tree-report`` on ECO 9 finds every chain entering each of its leaves once, so the chains keep revision A's order
+  tree-report`` on ECO 10 finds every chain entering each of its leaves once, so the chains keep revision A's order
   by the clock tree;
-* the cells: 293 added and 1 resized, which is 294 against the limit of 300, with 59 removed and none moved (``make
-  eco``'s count, ECO 9, ``runs/eco_9.rst``). The added cells are 213 gates and 25 registers of the change, 6 leaf
+* the cells: 293 added and 2 resized, which is 295 against the limit of 300, with 59 removed and none moved (``make
+  eco``'s count, ECO 10, ``runs/eco_9.rst`` and ``runs/eco_10.rst``). The added cells are 213 gates and 25 registers of the change, 6 leaf
   clock buffers for added flops, 37 hold buffers and 12 wire and slew buffers. The change's gates are copied from
   revision B synthesized for area and then mapped again for area as one block, which took them from 284 to 213
-  with a SAT proof that the two are equal. The resized cell is ``place4096``, a BUFx2 of the base that the ECO's
-  last setup round swapped from LVT to SLVT in place, keeping its site and pins;
+  with a SAT proof that the two are equal. The resized cells are ``place4096``, a BUFx2 of the base that the ECO's
+  last setup round swapped from LVT to SLVT in place, keeping its site and pins, and ``u_expand.row_set_q``, a flop
+  of the base that the last hold round took from SDFHx1 to SDFHx2 at the same origin for the slew of its net, as it
+  took two of the change's flops (``u_regs.late_rows_dropped_q[5]`` and ``[10]``);
 * the clock tree: six added leaf buffers, which carry added flops only, and no leaf net is split
   (``runs/eco_9.rst``). ``clkbuf_eco_sink_5`` carries 11 of the drop counter's 16 flops and is fed from
   ``clknet_balance_regs``. ``clkbuf_eco_sink_0`` to ``clkbuf_eco_sink_4`` carry one flop each and are fed from the
   expander's ``decode_clk`` and ``row_clk`` and from three of the delay nets that route 9's repair put in front of
-  early leaves (ECO 9's rehang round). The ECO's clock slew round left no register clock pin above 52.0 ps at TT.
+  early leaves (the ECO's rehang round). The ECO's clock slew round left no register clock pin above 52.0 ps at TT.
   The insertion delays are in the table below;
-* the models: ECO 9's differ from route 9's by at most 34.9 ps in any figure of the port table, in the setup of
+* the models: ECO 10's differ from route 9's by at most 34.9 ps in any figure of the port table, in the setup of
   ``tim_*`` (477.3 against 442.4 ps; ``flow/port_table.py``), and why it rose was not traced. The model's setup is
   taken at the clock port and the 450 ps budget from the register mean, so the two do not compare directly (see
-  `Ports`_). Sign-off 12's port timing of revision B passes, with its worst ``tim_*`` path, from ``tim_strobe`` to
+  `Ports`_). Sign-off 13's port timing of revision B passes, with its worst ``tim_*`` path, from ``tim_strobe`` to
   the enable of the builder's unit clock gate, at +1.6 ps at SS. Revision B's budgets are those of revision A.
 
-.. list-table:: Revision B's insertion delays, in ps (``clock_latency.txt`` of its hand-off views, ECO 9)
+.. list-table:: Revision B's insertion delays, in ps (``clock_latency.txt`` of its hand-off views, ECO 10)
    :header-rows: 1
 
    * - Clock
@@ -514,7 +518,7 @@ and reset and configuration sequence. What differs:
      - 86.5
      - 96.1
 
-.. list-table:: Revision B's figures on ECO 9's final database
+.. list-table:: Revision B's figures on ECO 10's final database
    :header-rows: 1
    :widths: 28 50 22
 
@@ -523,25 +527,25 @@ and reset and configuration sequence. What differs:
      - Run
    * - Setup at SS, functional
      - +1.6 ps, ``tim_strobe`` to the enable of the builder's unit clock gate; recovery of ``core_rst_n`` +31.4 ps
-     - sign-off 12
+     - sign-off 13
    * - Setup at SS, shift
      - +405.0 ps
-     - sign-off 12
+     - sign-off 13
    * - Hold at FF, both modes
      - +10.1 ps, ``g_lane[1].u_lane.writeback_q[8]`` to the scan input of ``g_lane[1].u_lane.conflict_q[55]``
-     - sign-off 12
+     - sign-off 13
    * - Signal slew
-     - 302.0 ps at SS, at the input of the change's ``eco_184``, within Liberty's 320 ps and over the plan's 288 ps
-     - sign-off 12
+     - 276.0 ps at SS (``_55997_/B``), 219.6 ps at TT and 221.2 ps at FF, within the plan's 288 ps
+     - sign-off 13
    * - Clock slew at TT
      - 52.0 ps at ``u_parse.cfg_data_q[6]``'s clock pin (limit 60)
-     - sign-off 12
+     - sign-off 13
    * - Block power at TT
      - 25.56 mW, with 1.2 mW added for each SRAM
-     - sign-off 12
+     - sign-off 13
    * - Static IR drop, VDD / VSS
      - 0.91% / 0.86%, which leaves 1.09% and 1.14% for the chip
-     - sign-off 12
+     - sign-off 13
    * - Register clock at SS, board's BUFx4 on the port
      - mean 249.4 ps, latest 298.4 ps (limit 350), skew 68.1 ps (limit 80)
      - ``make tree-report``
@@ -558,29 +562,27 @@ and reset and configuration sequence. What differs:
      - 682, of which 88 on scan inputs
      - ``make scan-hold``
    * - Scan enable slew, SS / TT / FF
-     - 165.0 / 125.5 / 109.6 ps, at the SE pin of the added ``u_regs.late_rows_dropped_q[14]``
+     - 165.9 / 126.3 / 110.5 ps, at the SE pin of the added ``u_regs.late_rows_dropped_q[14]``
      - ``make scan-hold``
 
-On ECO 9 the chains cross 244 times within a gated branch, 63 times within a region and 11 times between regions,
+On ECO 10 the chains cross 244 times within a gated branch, 63 times within a region and 11 times between regions,
 the latest capture clock arriving 29.4, 30.2 and 13.0 ps after its launch clock at SS (``make tree-report``). The
 hand-off netlist read with its SPEF has a clock at all 5,653 register clock pins in both modes. ``make handoff``
 builds revision B's views into ``build/handoff/eco`` from the ECO's final database, which took about 3 min on 4
-threads for ECO 9.
+threads for ECO 9 and ECO 10.
 
 Open items
 ----------
 
-Revision A is signed off with the RTL of commit 5cfdba9. ``signoff run signoff/smc.toml --record`` at commit
-748c8cc gave ``SIGNOFF PASS smc-base`` on route 9's database in sign-off 12, run in the working checkout, and
-``signoff run --release`` at commit d20f7c5 gave it again (30 passed). The project's own checks passed on route 9 there: the floorplan check,
-the tree report with its chain order, four-state simulation, scan shift simulation, SLVT share (12.7%), idle power
-and clock gate check (on the bench runs, at three more clock phases, and on the final netlist, with all 95 gate
-cells watched, under the gate rules of commit 9649269). Revision B is signed off with the same RTL and revision
-B's patches: ``signoff run signoff/smc-eco-scan.toml --record`` gave ``SIGNOFF PASS smc-eco`` on ECO 9's database
-in sign-off 12, in the same checkout (``runs/signoff_12.rst``). The tree report with its chain order, four-state
-simulation, scan shift simulation, SLVT share (12.7%), idle power and clock gate check (15 bench runs, three more
-clock phases and the final netlist, with all 95 gate cells watched) passed on ECO 9, which keeps the floorplan of
-its base, route 9, and ``signoff run --release`` at commit 1d25091 gave it again (30 passed). ``make signoff`` from a clean checkout was not run on these databases.
+Revision A is signed off with the RTL of commit 5cfdba9, and revision B with the same RTL and revision B's patches.
+``make signoff SIGNOFF_ARGS=--record``, run in a clean checkout brought to commit 4a9d071 (sign-off 13,
+``runs/signoff_13.rst``), rebuilt route 9 to the same database as the working checkout's and ECO 10 from the cone
+step, and gave ``SIGNOFF PASS smc-base`` and ``SIGNOFF PASS smc-eco``. The project's own checks passed on both there:
+the floorplan check (revision A), the tree report with its chain order, four-state simulation, scan shift
+simulation, SLVT share (12.7% on each), idle power and the clock gate check (on the bench runs, at three more clock
+phases and on the final netlist, with all 95 gate cells watched). Revision B's clock gate check with its own patched
+bench (commit fe698f2) passed on the same database in the working checkout. Route 9 was signed off before in sign-off
+12 (``SIGNOFF PASS smc-base`` with ``--record`` at commit 748c8cc and ``--release`` at commit d20f7c5).
 
 .. list-table::
    :header-rows: 1
@@ -590,14 +592,14 @@ its base, route 9, and ``signoff run --release`` at commit 1d25091 gave it again
      - Figure (run)
      - Effect on integration
    * - Hold margin
-     - +6.8 ps at FF inside the block in revision A and +10.1 ps in revision B (sign-off 12), against the plan's
+     - +6.8 ps at FF inside the block in revision A and +10.1 ps in revision B (sign-off 13), against the plan's
        6 ps; the worst hold paths are scan inputs.
      - Flat timing at the top can read hold inside a block a few ps worse than the block alone, so the chip's flat
        analysis must cover the block's hold paths.
    * - Setup margin
      - +36.7 ps at SS in revision A (the recovery of ``core_rst_n``; +38.3 ps from ``tim_strobe`` to the builder's
        unit clock gate, +58.3 ps on register paths) and +1.6 ps in revision B (``tim_strobe`` to the same gate's
-       enable; +31.4 ps on the recovery of ``core_rst_n``), both in sign-off 12.
+       enable; +31.4 ps on the recovery of ``core_rst_n``), both in sign-off 13.
      - The worst paths of both revisions start at the ports ``core_rst_n`` and ``tim_strobe``, and their margins
        hold only while the top meets those inputs' budgets. Revision B's ``tim_strobe`` path has 1.6 ps to spare
        at SS, so the top must meet the 450 ps budget of ``tim_*`` in full.
@@ -606,8 +608,8 @@ its base, route 9, and ``signoff run --release`` at commit 1d25091 gave it again
        12).
      - None at the ports.
    * - Signal slew
-     - 302.0 ps at SS at the input of the change's ``eco_184`` in revision B, within Liberty's 320 ps and over the
-       plan's 288 ps (sign-off 12). Revision A's worst is 268.9 ps.
+     - 276.0 ps at SS in revision B and 268.9 ps in revision A, within the plan's 288 ps and Liberty's 320 ps
+       (sign-off 13).
      - None at the ports.
    * - SRAM layout
      - The GDS holds empty ``fakeregfile_128x64`` cells.

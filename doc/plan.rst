@@ -413,7 +413,9 @@ on the nearest leaf once the clock tree has placed the gates.
 
 Signal slew. The plan's bound for release 1.2 is 288 ps, 10% below Liberty's 320 ps, at every corner. After the
 route repair, a pin still above 280 ps at either corner gets its driver one size up in its own family and threshold
-voltage (up to three rounds), which leaves 8 ps for the router's change of the resized cells' nets.
+voltage (up to three rounds), which leaves 8 ps for the router's change of the resized cells' nets. The ECO's last
+hold round does the same on its own extraction, after the rehang round has restitched the moved flops, and there a
+scan flop may take a larger SDFH size (runs/eco_10.rst).
 
 Late change
 -----------

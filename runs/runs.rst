@@ -505,3 +505,21 @@ and SRAMs by their LEF sizes.
      - none
      - not synthesized
      - keep_class_2
+   * - ECO 10: revision B on route 9, ECO 9's rounds to the clock round, then a hold round that sizes up drivers above the slew target (``make eco``)
+     - final database and GDS; 293 added, 2 resized (three flops to SDFHx2, one of them the base's), 59 removed
+     - +1.6 (SS, sign-off); +6.7 (flow)
+     - 0
+     - +10.1 at FF (sign-off and flow)
+     - none
+     - 0 markers
+     - 5,352.6 (sign-off cell area); worst signal slew 276.0 ps at SS (302.0 in ECO 9)
+     - eco_10
+   * - Sign-off 13: ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout (commit 4a9d071), route 9 and ECO 10 rebuilt
+     - ``SIGNOFF PASS smc-base`` and ``SIGNOFF PASS smc-eco``; every own check passed on both; route 9's and ECO 10's databases equal the working checkout's
+     - +36.7 / +1.6 (SS, sign-off)
+     - 0
+     - +6.8 / +10.1 at FF (sign-off)
+     - none
+     - 0 markers
+     - 5,325 / 5,352.6 (sign-off cell area)
+     - signoff_13

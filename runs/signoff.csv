@@ -15,18 +15,18 @@ smc-base,synth_cells,41963
 smc-base,timed_endpoints,30351
 smc-base,wire_length_um,351119
 smc-eco,bench_merge_cycles,112
-smc-eco,cell_area_um2,5352.6
-smc-eco,cell_power_mw,2.38306
+smc-eco,cell_area_um2,5352.64
+smc-eco,cell_power_mw,2.38304
 smc-eco,core_area_um2,14683.6
 smc-eco,die_area_um2,15227
-smc-eco,eco_cells,294
+smc-eco,eco_cells,295
 smc-eco,excepted_endpoints,86
 smc-eco,exceptions,16
-smc-eco,hold_slack_ns,0.010056
+smc-eco,hold_slack_ns,0.01011
 smc-eco,max_delays_ns,1
 smc-eco,period_ns,1.25
 smc-eco,power_mw,25.5628
-smc-eco,setup_slack_ns,0.001626
+smc-eco,setup_slack_ns,0.001624
 smc-eco,synth_cells,42240
 smc-eco,timed_endpoints,30476
-smc-eco,wire_length_um,359921
+smc-eco,wire_length_um,359920
