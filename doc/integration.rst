@@ -577,7 +577,8 @@ Open items
 Revision A is signed off with the RTL of commit 5cfdba9, and revision B with the same RTL and revision B's patches.
 ``make signoff SIGNOFF_ARGS=--record``, run in a clean checkout brought to commit 4a9d071 (sign-off 13,
 ``runs/signoff_13.rst``), rebuilt route 9 to the same database as the working checkout's and ECO 10 from the cone
-step, and gave ``SIGNOFF PASS smc-base`` and ``SIGNOFF PASS smc-eco``. The project's own checks passed on both there:
+step, and gave ``SIGNOFF PASS smc-base`` and ``SIGNOFF PASS smc-eco``; ``signoff run --release`` on the same
+databases at commit 93ea9dc gave both again (30 passed each). The project's own checks passed on both there:
 the floorplan check (revision A), the tree report with its chain order, four-state simulation, scan shift
 simulation, SLVT share (12.7% on each), idle power and the clock gate check (on the bench runs, at three more clock
 phases and on the final netlist, with all 95 gate cells watched). Revision B's clock gate check with its own patched

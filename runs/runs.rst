@@ -514,8 +514,8 @@ and SRAMs by their LEF sizes.
      - 0 markers
      - 5,352.6 (sign-off cell area); worst signal slew 276.0 ps at SS (302.0 in ECO 9)
      - eco_10
-   * - Sign-off 13: ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout (commit 4a9d071), route 9 and ECO 10 rebuilt
-     - ``SIGNOFF PASS smc-base`` and ``SIGNOFF PASS smc-eco``; every own check passed on both; route 9's and ECO 10's databases equal the working checkout's
+   * - Sign-off 13: ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout (commit 4a9d071), route 9 and ECO 10 rebuilt; ``--release`` at 93ea9dc
+     - ``SIGNOFF PASS smc-base`` and ``SIGNOFF PASS smc-eco`` in both; every own check passed on both; route 9's and ECO 10's databases equal the working checkout's
      - +36.7 / +1.6 (SS, sign-off)
      - 0
      - +6.8 / +10.1 at FF (sign-off)

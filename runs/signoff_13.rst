@@ -134,3 +134,15 @@ of the workload's power, as on ECO 9; worst scan enable slew 165.9 ps at SS, 126
 pin of the added ``u_regs.late_rows_dropped_q[14]`` (165.0, 125.5 and 109.6 ps on ECO 9). Revision A's database is
 sign-off 12's, whose scan-hold figures stand.
 
+Release
+-------
+
+In the same clone at commit 93ea9dc (the records committed), with the locked files beside it for the lock check:
+``signoff run signoff/smc.toml -j 7 --release`` and ``signoff run signoff/smc-eco-scan.toml -j 7 --release``, side by
+side, gave the records' figures and::
+
+   SIGNOFF PASS smc-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS smc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check passing (17 and 18 items).
+

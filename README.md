@@ -18,7 +18,8 @@ message's first two beats was counted as malformed ahead of the classes that the
 `scan_en` timed in the shift mode and a die of 1.6:1. Revision A is route 9 and revision B is ECO 10, whose last
 hold round sizes up the drivers of nets above the slew target. `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout rebuilt both revisions, route 9 to the same database, and gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS
-smc-eco` with every one of the project's own checks passing on each (sign-off 13, `runs/signoff_13.rst`).
+smc-eco` with every one of the project's own checks passing on each (sign-off 13, `runs/signoff_13.rst`); `signoff
+run --release` then gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS smc-eco` (30 passed each) at commit 93ea9dc.
 The figures below come from sign-off 13's records, run in a clean checkout that was brought to commit 4a9d071 during
 the run (`runs/signoff_13.rst` says how), and from the runs that each row names. Release 1.2 is commit 8441e0e, release 1.1 commit 49e6c6e and release 1.0 commit eeaf5f3; each
 was signed off at its commit, and releases 1.1 and 1.0 were also rebuilt and signed off from clean checkouts
@@ -118,7 +119,8 @@ Flow changes that came with route 9, ECO 9 and ECO 10 (`runs/route_9.rst`, `runs
 
 `make signoff SIGNOFF_ARGS=--record` in a fresh clone (sign-off 13) rebuilt route 9 byte for byte and ECO 10,
 whose databases equal those built in the working checkout, and gave `SIGNOFF PASS smc-base` and `SIGNOFF PASS
-smc-eco`. The project's own checks passed on both there: floorplan check (revision A), tree report with the chain
+smc-eco`, and `signoff run --release` on the same databases at commit 93ea9dc gave both again (30 passed each).
+The project's own checks passed on both there: floorplan check (revision A), tree report with the chain
 order, four-state simulation, scan shift simulation, SLVT share, idle power and the clock gate check. That run's
 gate check compiled `tb/smc_tb.sv` for revision B as well; with revision B's patched bench (commit fe698f2) it
 passed on ECO 10's database in the working checkout. `make keep-class` and `make compare-first` (12 of 12) passed
